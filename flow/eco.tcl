@@ -19,13 +19,6 @@ set extracted 1
 read_built_sdc func
 
 # Record every cell's master and place, to find what the repair touches
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $places
-}
 set before [cell_places]
 
 # Repair fanout, slew, setup and hold on the extracted wires
@@ -40,6 +33,11 @@ report_corner_slack eco "routed"
 # Slew at the slow corner runs about 1.4 times that at typical, where the 150 ps target is stated.
 repair_clock_slew $eco_clock_slew_target_ns
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# Strengthen slow drivers that the resizer cannot rebuffer on extracted wires
+# Resizing first keeps the extracted wires of every net, so that the late paths are judged on them.
+repair_late_drivers $eco_setup_margin_ns $late_buffer_slew_ns $late_gate_slew_ns
+repair_weak_drivers $weak_driver_slew_ns
 repair_timing -setup -setup_margin $eco_setup_margin_ns -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin_ns -verbose
 
@@ -61,56 +59,8 @@ foreach port [get_ports {gain[*] soft[*] soft_valid rx_lock}] {
   puts "added $added delay cells ahead of [$pad getName]"
 }
 
-# Place the new and resized cells, leaving the rest where they are
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Drop the wires of every net whose pins were added, resized or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
-# Route the clock trunks afresh with the changed nets
-# A trunk that is read back into the router with its wide rule loses the taper of its pin segments, and its repair
-# in place can leave wire pieces out next to the pins without any marker.
-foreach net [rule_nets] {
-  dict set touched [$net getName] $net
-}
-drop_wires [dict values $touched]
-puts "rerouting [dict size $touched] nets"
-global_route -end_incremental -congestion_report_file $folder/congestion.rpt
-
-# Route the changed nets
-set route_arguments [list -verbose 1 -output_drc $folder/drc.rpt]
-detailed_route {*}$route_arguments
-if {[check_antennas]} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  detailed_route {*}$route_arguments
-}
-route_broken_trunks $route_arguments
-check_antennas -report_file $folder/antennas.txt
-global_connect
-require_supplies
+# Place the new and resized cells and route the changed nets
+route_eco_edits $before $folder
 
 save_stage eco
 

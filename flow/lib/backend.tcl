@@ -242,15 +242,20 @@ proc clock_tree_nets {root_net} {
   return $found
 }
 
-# Add a placed buffer between a net and some of its loads
-proc add_buffer {master name input loads x y} {
+# Create a cell under a name that no other cell has, by adding a number if needed
+proc new_cell {master name} {
   set block [ord::get_db_block]
   set base $name
   for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
     set name ${base}_$index
   }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
+  return [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+}
+
+# Add a placed buffer between a net and some of its loads
+proc add_buffer {master name input loads x y} {
+  set inst [new_cell $master $name]
+  set output [odb::dbNet_create [ord::get_db_block] [$inst getName]_net]
   $output setSigType [$input getSigType]
   foreach iterm $loads {
     $iterm disconnect
@@ -449,4 +454,178 @@ proc route_broken_trunks {route_arguments} {
     error "[llength $broken] trunk nets are open: [join [lmap net $broken {$net getName}] {, }]"
   }
   puts "every trunk net is whole"
+}
+
+# Add a placed buffer right after a driver, which keeps the net and its wires
+# The driver moves to a new short net into the buffer, and the buffer drives the old net, so that the old net's
+# extracted wires stay a fair estimate until it is routed again.
+proc add_driver_buffer {master name driver} {
+  set net [$driver getNet]
+  set inst [new_cell $master $name]
+  set input [odb::dbNet_create [ord::get_db_block] [$inst getName]_net]
+  $input setSigType [$net getSigType]
+  $driver disconnect
+  $driver connect $input
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  lassign [$driver getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The next larger buffer or inverter, for drivers that repair_timing cannot rebuffer on extracted wires
+set larger_driver {
+  sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+}
+set weak_driver_slew_ns 1.0
+set late_buffer_slew_ns 0.3
+set late_gate_slew_ns 0.6
+set driver_buffer sg13g2_buf_8
+set eco_driver_buffers 0
+
+# Upsize a driving buffer or inverter, or else drive its net through a new buffer
+proc strengthen_driver {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $::larger_driver $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $::larger_driver $master]]
+    return resized
+  }
+  if {[string match sg13g2_dlygate* $master]} {
+    return kept
+  }
+  add_driver_buffer $::driver_buffer eco_drive_[incr ::eco_driver_buffers] $iterm
+  return buffered
+}
+
+# Signal drivers that a repair may change: not on a clock net, a port's net, a pad or a tie cell
+proc repairable_driver {iterm} {
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    return 0
+  }
+  set net [$iterm getNet]
+  set master [[$iterm getInst] getMaster]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$master isPad]} {
+    return 0
+  }
+  return [expr {![string match sg13g2_tie* [$master getName]]}]
+}
+
+# Strengthen the drivers whose output slew at the slow corner passes a limit, and the drivers of capacitance misses
+# On extracted wires repair_design and repair_timing cannot rebuffer a net (RSZ-0075), and the kit's complex gates
+# come in one size only, so a single gate that drives a net across an SRAM channel keeps slews of 2 to 3 ns.
+proc repair_weak_drivers {limit} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[repairable_driver $iterm]} {
+      dict set drivers $iterm $slew
+    }
+  }
+  set report [file join [stage_dir eco] capacitance_before.txt]
+  report_check_types -max_capacitance -violators > $report
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[repairable_driver $iterm]} {
+      dict set drivers $iterm capacitance
+    }
+  }
+  close $channel
+  set counts [dict create resized 0 buffered 0 kept 0]
+  dict for {iterm why} $drivers {
+    dict incr counts [strengthen_driver $iterm]
+  }
+  puts "weak drivers over $limit ns or over their capacitance limit: [dict size $drivers], $counts"
+}
+
+# Strengthen the slow drivers on paths that miss setup or recovery at the slow corner
+# repair_timing leaves the asynchronous group alone, so a reset tree of small fanout buffers keeps its recovery
+# misses. Buffers and inverters over one slew get the next size, other gates over a larger one a buffer after them.
+proc repair_late_drivers {margin buffer_slew gate_slew} {
+  set drivers [dict create]
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 500 \
+    -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![repairable_driver $iterm] || [dict exists $drivers $iterm]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      set slew [get_property $pin slew_max]
+      set limit [expr {[dict exists $::larger_driver $master] ? $buffer_slew : $gate_slew}]
+      if {$slew ne "" && $slew > $limit} {
+        dict set drivers $iterm $slew
+      }
+    }
+  }
+  set counts [dict create resized 0 buffered 0 kept 0]
+  dict for {iterm slew} $drivers {
+    dict incr counts [strengthen_driver $iterm]
+  }
+  puts "slow drivers on paths under $margin ns: [dict size $drivers], $counts"
+}
+
+# Record every cell's master and place, to find what a repair touches
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# Place the new and resized cells, then route every net whose pins were added, resized or moved
+# Unchanged cells are locked during legalization. The clock trunks are routed afresh with the changed nets: a trunk
+# that is read back into the router with its wide rule loses the taper of its pin segments, and its repair in place
+# can leave wire pieces out next to the pins without any marker.
+proc route_eco_edits {before folder} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [rule_nets] {
+    dict set touched [$net getName] $net
+  }
+  drop_wires [dict values $touched]
+  puts "rerouting [dict size $touched] nets"
+  global_route -end_incremental -congestion_report_file $folder/congestion.rpt
+  set route_arguments [list -verbose 1 -output_drc $folder/drc.rpt]
+  detailed_route {*}$route_arguments
+  if {[check_antennas]} {
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin
+    detailed_route {*}$route_arguments
+  }
+  route_broken_trunks $route_arguments
+  check_antennas -report_file $folder/antennas.txt
+  global_connect
+  require_supplies
 }
