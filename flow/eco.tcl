@@ -33,6 +33,7 @@ report_corner_slack eco "routed"
 # Slew at the slow corner runs about 1.4 times that at typical, where the 150 ps target is stated.
 repair_clock_slew $eco_clock_slew_target_ns
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+size_new_buffers $before
 
 # Strengthen slow drivers that the resizer cannot rebuffer on extracted wires
 # Resizing first keeps the extracted wires of every net, so that the late paths are judged on them.

@@ -22,9 +22,9 @@ report_corner_slack eco "shift, routed"
 set before [cell_places]
 global_route -start_incremental
 set added $endpoint_hold_cells
-foreach corner {slow fast} {
-  repair_endpoint_hold $divided_hold_margin_ns "eco_shift, reset at $corner" [list -corner $corner \
-    -from [get_ports rst_n] -to [get_clocks core_clk]]
+foreach corner {fast slow} {
+  repair_endpoint_hold $shift_removal_margin_ns "eco_shift, reset at $corner" [list -corner $corner \
+    -from [get_ports rst_n] -to [get_clocks core_clk]] $shift_removal_cells
 }
 if {$endpoint_hold_cells == $added} {
   global_route -end_incremental

@@ -21,6 +21,13 @@ set sram_clock_lead_ns 0.7
 set forwarded_delay_ns 0.7
 set forwarded_delay_cell sg13g2_dlygate4sd3_1
 
+# Removal in scan shift: delay cells with their delay at the fast corner and a light load, from the kit's Liberty
+# rst_n into the ring and ADC reset synchronizers is bounded above in functional mode (a core period from the pin),
+# and a cell gives about 2.2 times its fast delay at the slow corner, so the shift repair adds delay in small steps
+# and with a smaller margin than hold.
+set shift_removal_cells {sg13g2_dlygate4sd1_1 0.11 sg13g2_dlygate4sd2_1 0.17 sg13g2_dlygate4sd3_1 0.29}
+set shift_removal_margin_ns 0.05
+
 # Timing repair
 # The delay cells stay barred in synthesis but serve hold repair.
 set backend_dont_use [lsearch -all -inline -not $dont_use sg13g2_dlygate*]
@@ -102,15 +109,18 @@ proc skip_generated_clock_hold {} {
 # Delay the data into chosen endpoints until their hold or removal is met
 # Each round adds one delay cell right ahead of every endpoint that still misses, so that the delay reaches no other
 # load of the net, and leaves an endpoint alone once its setup slack falls under 1 ns. The path search takes the
-# options of find_timing_paths that pick the endpoints.
+# options of find_timing_paths that pick the endpoints. A ladder of {cell delay ...}, smallest first, picks the
+# smallest cell whose delay covers what the endpoint lacks, or else the largest; without one every cell is the
+# forwarded-output delay cell.
 set endpoint_hold_cells 0
-proc repair_endpoint_hold {margin label search} {
+proc repair_endpoint_hold {margin label search {ladder {}}} {
   set added 0
   for {set round 0} {$round < 12} {incr round} {
-    set pins [lmap end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
-      -endpoint_path_count 1 {*}$search] {get_property $end endpoint}]
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 \
+      {*}$search]
     set changed 0
-    foreach pin $pins {
+    foreach end $ends {
+      set pin [get_property $end endpoint]
       set setup [get_property $pin slack_max]
       if {$setup ne "" && $setup < 1.0} {
         continue
@@ -119,9 +129,13 @@ proc repair_endpoint_hold {margin label search} {
       if {$iterm eq "NULL"} {
         continue
       }
+      set cell $::forwarded_delay_cell
+      foreach {cell delay} $ladder {
+        if {$delay >= $margin - [get_property $end slack]} break
+      }
       lassign [$iterm getAvgXY] found x y
       set name [lindex [split $label ,] 0]_hold_[incr ::endpoint_hold_cells]
-      add_buffer $::forwarded_delay_cell $name [$iterm getNet] [list $iterm] [microns $x] [microns $y]
+      add_buffer $cell $name [$iterm getNet] [list $iterm] [microns $x] [microns $y]
       incr added
       incr changed
     }
@@ -570,6 +584,39 @@ proc repair_late_drivers {margin buffer_slew gate_slew} {
     dict incr counts [strengthen_driver $iterm]
   }
   puts "slow drivers on paths under $margin ns: [dict size $drivers], $counts"
+}
+
+# Size the signal buffers that a repair added since a record of cell places, by the spread of their loads
+# On extracted wires repair_design times a new net by wire-load model (EST-0027) and picks the smallest buffer, which
+# then drives a long wire once routed (a sg13g2_buf_1 took 1.4 ns into 292 fF in a trial).
+set new_buffer_sizes {500 sg13g2_buf_8 150 sg13g2_buf_4}
+proc size_new_buffers {before} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before [$inst getName]] || $master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+    set net [output_net $inst]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    foreach {length size} $::new_buffer_sizes {
+      if {$spread > $length} {
+        if {$size ne $master} {
+          $inst swapMaster [[ord::get_db] findMaster $size]
+          incr resized
+        }
+        break
+      }
+    }
+  }
+  puts "sized $resized new buffers by the spread of their loads"
 }
 
 # Record every cell's master and place, to find what a repair touches
