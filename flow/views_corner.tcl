@@ -38,22 +38,11 @@ foreach macro [list $sram_small $sram_large] {
 }
 read_db $finish_dir/finish.odb
 
-# Extract the routed wires and time with them
-# The kit's rules hold one process corner. As in sign-off, the slow corner's capacitance is taken 12% above the
-# extracted one and the fast corner's 12% below, through the SPEF's capacitance unit.
+# Extract the routed wires and time with them, with sign-off's capacitance scaling for the corner
 extract_parasitics -ext_model_file $rules
 set spef $folder/${design_top}_$view_corner.spef
 write_spef $spef
-set scale [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} $view_corner]
-set channel [open $spef]
-set text [read $channel]
-close $channel
-if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-  error "$spef has no capacitance unit of 1 PF"
-}
-set channel [open $spef w]
-puts -nonewline $channel $text
-close $channel
+scale_spef $spef [dict get $spef_cap_scale $view_corner] $spef
 puts "wrote $spef"
 read_spef $spef
 

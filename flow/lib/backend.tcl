@@ -65,22 +65,30 @@ proc read_corner_views {} {
   }
 }
 
-# Read an extracted SPEF at both corners with the sign-off scaling of its capacitance
+# Sign-off's scaling of extracted capacitance by corner
 # Sign-off's slow corner takes the extracted capacitance times 1.12 (max RC) and its fast corner times 0.88
-# (min RC), which it writes as the SPEF's capacitance unit. The same is done here with a copy for each corner.
-set corner_cap_scale {slow 1.12 fast 0.88}
-proc read_corner_spef {spef} {
+# (min RC), which it writes as the SPEF's capacitance unit. The kit's extraction rules hold one process corner.
+set spef_cap_scale [dict create $corner 1.12 typ_1p20V_25C 1 $fast_corner 0.88]
+set corner_cap_scale [list slow [dict get $spef_cap_scale $corner] fast [dict get $spef_cap_scale $fast_corner]]
+
+# Write a copy of a SPEF with its capacitance unit scaled
+proc scale_spef {spef scale copy} {
   set channel [open $spef]
   set text [read $channel]
   close $channel
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+    error "$spef has no capacitance unit of 1 PF"
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel $scaled
+  close $channel
+}
+
+# Read an extracted SPEF at both corners with the sign-off scaling of its capacitance, from a copy for each corner
+proc read_corner_spef {spef} {
   foreach {corner scale} $::corner_cap_scale {
     set copy [file rootname $spef]_$corner.spef
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-      error "$spef has no capacitance unit of 1 PF"
-    }
-    set channel [open $copy w]
-    puts -nonewline $channel $scaled
-    close $channel
+    scale_spef $spef $scale $copy
     read_spef -corner $corner $copy
   }
 }
