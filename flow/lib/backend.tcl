@@ -124,11 +124,12 @@ set endpoint_hold_cells 0
 proc repair_endpoint_hold {margin label search {ladder {}}} {
   set added 0
   for {set round 0} {$round < 12} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 \
-      {*}$search]
+    # Read the path ends before any edit, which frees them
+    set ends [lmap end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+      -endpoint_path_count 1 {*}$search] {list [get_property $end endpoint] [get_property $end slack]}]
     set changed 0
     foreach end $ends {
-      set pin [get_property $end endpoint]
+      lassign $end pin slack
       set setup [get_property $pin slack_max]
       if {$setup ne "" && $setup < 1.0} {
         continue
@@ -139,7 +140,7 @@ proc repair_endpoint_hold {margin label search {ladder {}}} {
       }
       set cell $::forwarded_delay_cell
       foreach {cell delay} $ladder {
-        if {$delay >= $margin - [get_property $end slack]} break
+        if {$delay >= $margin - $slack} break
       }
       lassign [$iterm getAvgXY] found x y
       set name [lindex [split $label ,] 0]_hold_[incr ::endpoint_hold_cells]
