@@ -179,6 +179,12 @@ for the functional workload, and a worst supply EM of 88.7% of the derated limit
 is a Metal1 follow-pin end beside the east VSS pad link at (3056.64, 740.88) um, with the functional
 currents scaled to 1.25 times the BIST peak, and BIST alone reaches 49.0%.
 
+On the database of run flow-3 (``make signoff`` from a clean clone, commit 5ae8022, sign-off run
+signoff-full4) they gave 92.58 mW for BIST against 69.63 mW functional, a drop at 1.25 times peak of
+0.841% (VDD) and 0.738% (VSS) for BIST and 0.753% for the functional workload, and a worst supply EM
+of 88.8% of the derated limit (functional currents scaled to 1.25 times the BIST peak, VSS); BIST
+alone reaches 46.8%.
+
 The BIST workload is therefore the peak, 33% above the functional one. The functional power is the
 sign-off command's figure. A power session set up as in the static IR check gives the same 68.75 mW
 from the sign-off activity, so the two workloads are compared by one method and differ only in their

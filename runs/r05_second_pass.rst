@@ -138,7 +138,7 @@ leaves uncounted inside the black boxes. The run took 87 minutes.
 
    * - Figure
      - Value
-   * - power, functional workload, typical corner
+   * - power, functional workload, slow corner
      - 73.5 mW
    * - cell area, placed
      - 1,302,260 um2

@@ -50,7 +50,7 @@ signoff-full2 on one net, pass. Every other check that fails stands under its pe
      - Value
    * - setup / hold slack (worst item: recovery and shift removal)
      - -0.514 / -0.193 ns
-   * - power, functional workload, typical corner
+   * - power, functional workload, slow corner
      - 73.5 mW
    * - cell area, placed
      - 1,302,900 um2
