@@ -128,3 +128,43 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - 0 counted (811 Pad.fR inside pad cells not counted)
      - 82,181 placed, 56.9%
      - ``r06_signoff_scaling.rst``
+   * - eco-5
+     - 8f75ce9 (stages to detailed routing from flow-2)
+     - ECO trial with the driver repair and the shift session, not kept
+     - -0.310 (flow extraction, scaled)
+     - -2.17
+     - +0.077 slow, +0.047 fast; shift +0.021 fast
+     - 0
+     - not checked
+     - not counted
+     - ``r07_clean_checkout.rst``
+   * - eco-6
+     - 694aed8, shift session at 5ae8022 (stages to detailed routing from flow-2)
+     - ECO trial with new buffers sized and removal in small steps
+     - +0.059 (flow extraction, scaled)
+     - 0.00
+     - +0.074 slow, +0.046 fast; shift +0.015 fast
+     - 0
+     - not checked
+     - not counted
+     - ``r07_clean_checkout.rst``
+   * - flow-3, signoff-full4
+     - 5ae8022 (``make signoff`` from a clean clone)
+     - filled GDS, whole sign-off, own checks
+     - +0.059 / +0.059 (sign-off)
+     - 0.00
+     - +0.046 fast in func and bist, +0.015 fast in shift
+     - 0 at global route
+     - 0 counted (811 Pad.fR inside pad cells not counted)
+     - 66,562 counted by sign-off, 57.17%
+     - ``r07_clean_checkout.rst``
+   * - signoff-full5
+     - 041f1e8 (flow-3's files)
+     - whole sign-off with the pending list that signoff-full4 called for
+     - +0.059 / +0.059 (sign-off)
+     - 0.00
+     - +0.046 fast in func and bist, +0.015 fast in shift
+     - 0
+     - 0 counted; verdict OPEN on mutants and routing only
+     - 66,562
+     - ``r07_clean_checkout.rst``
