@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib backend.tcl]
 set_thread_count $threads
 load_corner_stage eco
-set block [ord::get_db_block]
 set_layer_resistances
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $backend_dont_use]

@@ -523,6 +523,15 @@ proc strengthen_driver {iterm} {
   return buffered
 }
 
+# Strengthen each driver of a dict keyed by driver, and count what was done to them
+proc strengthen_drivers {drivers} {
+  set counts [dict create resized 0 buffered 0 kept 0]
+  foreach iterm [dict keys $drivers] {
+    dict incr counts [strengthen_driver $iterm]
+  }
+  return $counts
+}
+
 # Signal drivers that a repair may change: not on a clock net, a port's net, a pad or a tie cell
 proc repairable_driver {iterm} {
   if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
@@ -562,11 +571,8 @@ proc repair_weak_drivers {limit} {
     }
   }
   close $channel
-  set counts [dict create resized 0 buffered 0 kept 0]
-  dict for {iterm why} $drivers {
-    dict incr counts [strengthen_driver $iterm]
-  }
-  puts "weak drivers over $limit ns or over their capacitance limit: [dict size $drivers], $counts"
+  puts "weak drivers over $limit ns or over their capacitance limit: [dict size $drivers],\
+    [strengthen_drivers $drivers]"
 }
 
 # Strengthen the slow drivers on paths that miss setup or recovery at the slow corner
@@ -588,11 +594,7 @@ proc repair_late_drivers {margin buffer_slew gate_slew} {
       }
     }
   }
-  set counts [dict create resized 0 buffered 0 kept 0]
-  dict for {iterm slew} $drivers {
-    dict incr counts [strengthen_driver $iterm]
-  }
-  puts "slow drivers on paths under $margin ns: [dict size $drivers], $counts"
+  puts "slow drivers on paths under $margin ns: [dict size $drivers], [strengthen_drivers $drivers]"
 }
 
 # Size the signal buffers that a repair added since a record of cell places, by the spread of their loads

@@ -2,7 +2,6 @@
 
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# Take a Verilog netlist as it is, or write one from a flow database
 # Stop unless every named file exists, naming the kind of file that is missing
 require_files() {
   local what=$1
@@ -16,13 +15,11 @@ require_files() {
   done
 }
 
+# Take a Verilog netlist as it is, or write one from a flow database
 prepare_netlist() {
   local source=$1
   local folder=$2
-  if [[ ! -f $source ]]; then
-    echo "$tool: FAIL: netlist $source is missing"
-    exit 1
-  fi
+  require_files netlist "$source"
   case $source in
     *.v)
       netlist=$source
