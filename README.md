@@ -26,28 +26,28 @@ section RTL freeze).
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 in both runs that measure it | signoff-full4 (flow-3) |
-| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL, 24 of 24 on the netlists | signoff-full4 |
-| Line and branch coverage | 90% each | 98.3% lines, 97.1% branches | signoff-full4; CI clone of the last commit |
-| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (open), 16 of 20 | signoff-full4 |
-| Setup, slow corner, every mode | no negative slack | +0.059 ns (rst_n into the ring reset synchronizer against its functional bound), +0.146 ns on register paths | signoff-full4 |
-| Recovery and removal | no negative slack | recovery +0.675 ns; removal in shift +0.118 ns at fast (rst_n into the ADC reset synchronizer) | signoff-full4 |
-| Hold, both corners, every mode | no negative slack | +0.046 ns in func and bist, +0.015 ns in shift (scan_en into combiner history registers), both at fast | signoff-full4 |
-| Slew and capacitance | Liberty limits | met (the 19 pad pins that face the board are judged by their delay tables' range) | signoff-full4 |
-| Clock-pin slew at typical | at most 150 ps | met | signoff-full4 |
-| Carrier loop latency in operation | at most 12 core cycles | 10 cycles | `make signoff` in flow-3 |
-| Static IR drop at 1.25 times peak (BIST is the peak) | 2% per rail | BIST 92.6 mW against 69.6 mW functional (pads left out); at 1.25 times the BIST power VDD 0.841%, VSS 0.738%, functional 0.753% (sign-off's own figure 0.453% at the functional power) | signoff-full4 and the own checks of flow-3 |
-| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 88.8% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS); BIST 46.8% | own checks of flow-3 on signoff-full4's currents |
-| Clock root and first-level trunks | twice minimum width | 3 segments of one first-level net (229 um) and 7 pin tapers of 1.3 to 2.1 um at minimum width (open) | own checks of flow-3 |
-| BIST and scan shift on the final netlist | pass in simulation | pass: 4 chains of 2,286 flops; BIST done after 2,583 cycles, faulty SRAM flagged | own checks of flow-3 on signoff-full4's netlist |
-| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks of flow-3 |
-| Pinout against the previous part | equal | all 63 pads in order | own checks of flow-3 |
-| Utilization | 52% start, at most 62% | 57.17% | own checks of flow-3 |
-| DRC with density, LVS | clean | DRC counts no marker (811 Pad.fR markers noted inside the pad cells, not counted); LVS clean | signoff-full4 |
-| Routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5; the 43 bond pad terminals on TopMetal2 fail the limit (open) | signoff-full4 |
-| Power, functional workload (slow corner) | input to IR and EM | 73.6 mW (69.6 mW without pads) | signoff-full4 |
+| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 in both runs that measure it | signoff-full4 (flow-3, 5ae8022) |
+| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL, 24 of 24 on the netlists | signoff-full4 (flow-3, 5ae8022) |
+| Line and branch coverage | 90% each | 98.3% lines, 97.1% branches | signoff-full4 (flow-3, 5ae8022); CI clone of the last commit |
+| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (open), 16 of 20 | signoff-full4 (flow-3, 5ae8022) |
+| Setup, slow corner, every mode | no negative slack | +0.059 ns (rst_n into the ring reset synchronizer against its functional bound), +0.146 ns on register paths | signoff-full4 (flow-3, 5ae8022) |
+| Recovery and removal | no negative slack | recovery +0.675 ns; removal in shift +0.118 ns at fast (rst_n into the ADC reset synchronizer) | signoff-full4 (flow-3, 5ae8022) |
+| Hold, both corners, every mode | no negative slack | +0.046 ns in func and bist, +0.015 ns in shift (scan_en into combiner history registers), both at fast | signoff-full4 (flow-3, 5ae8022) |
+| Slew and capacitance | Liberty limits | met (the 19 pad pins that face the board are judged by their delay tables' range) | signoff-full4 (flow-3, 5ae8022) |
+| Clock-pin slew at typical | at most 150 ps | met | signoff-full4 (flow-3, 5ae8022) |
+| Carrier loop latency in operation | at most 12 core cycles | 10 cycles | own checks of flow-3 (5ae8022) |
+| Static IR drop at 1.25 times peak (BIST is the peak) | 2% per rail | BIST 92.6 mW against 69.6 mW functional (pads left out); at 1.25 times the BIST power VDD 0.841%, VSS 0.738%, functional 0.753% (sign-off's own figure 0.453% at the functional power) | signoff-full4 and the own checks of flow-3 (5ae8022) |
+| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 88.8% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS); BIST 46.8% | own checks of flow-3 (5ae8022) on signoff-full4's currents |
+| Clock root and first-level trunks | twice minimum width | 3 segments of one first-level net (229 um) and 7 pin tapers of 1.3 to 2.1 um at minimum width (open) | own checks of flow-3 (5ae8022) |
+| BIST and scan shift on the final netlist | pass in simulation | pass: 4 chains of 2,286 flops; BIST done after 2,583 cycles, faulty SRAM flagged | own checks of flow-3 (5ae8022) on signoff-full4's netlist |
+| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks of flow-3 (5ae8022) |
+| Pinout against the previous part | equal | all 63 pads in order | own checks of flow-3 (5ae8022) |
+| Utilization | 52% start, at most 62% | 57.17% | own checks of flow-3 (5ae8022) |
+| DRC with density, LVS | clean | DRC counts no marker (811 Pad.fR markers noted inside the pad cells, not counted); LVS clean | signoff-full4 (flow-3, 5ae8022) |
+| Routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5; the 43 bond pad terminals on TopMetal2 fail the limit (open) | signoff-full4 (flow-3, 5ae8022) |
+| Power, functional workload (slow corner) | input to IR and EM | 73.6 mW (69.6 mW without pads) | signoff-full4 (flow-3, 5ae8022) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written: GDS, abstract LEF, netlists with and without supplies, SDC per mode, SPEF and Liberty per corner | the commands of `make views` on flow-3's database, at commit df76674 |
-| Cell count | about 32,000 (sign-off bar 96,000) | 71,405 at synthesis; 66,562 as sign-off counts them, buffers and ties aside | signoff-full4 |
+| Cell count | about 32,000 (sign-off bar 96,000) | 71,405 at synthesis; 66,562 as sign-off counts them, buffers and ties aside | signoff-full4 (flow-3, 5ae8022) |
 
 ## What is closed and what is open
 
