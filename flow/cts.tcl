@@ -218,21 +218,21 @@ detailed_placement
 estimate_parasitics -placement
 
 # Widen and space the root and first trunk level
-# The first level runs from the trunk buffer through the balance chain to the heads of the gate and register trees.
-# The rule doubles width and spacing on every routing layer.
+# The first level runs from the trunk buffer through every chain of single-load buffers (balance buffers, the tree
+# heads and the tree builder's first buffer) to the net where each tree branches. The rule doubles width and
+# spacing on every routing layer.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 set trunk_nets [list $root_net $trunk_net]
 foreach iterm [$trunk_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
-  while {1} {
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     set output [$inst findITerm X]
     set net [$output getNet]
     lappend trunk_nets $net
     set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
     if {[llength $loads] != 1} break
     set inst [[lindex $loads 0] getInst]
-    if {![string match clock_balance_* [$inst getName]] && $inst ne $register_head} break
   }
 }
 foreach net $trunk_nets {

@@ -6,7 +6,7 @@ module combiner #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                run,
-  input  logic                bist_active,
+  input  logic                bist_en_sync,
   input  logic [N-1:0]        sc_enable,
   input  logic                sym_valid,
   input  logic [2:0]          sym_index,
@@ -44,6 +44,19 @@ module combiner #(
 
   logic               reference_valid;
   logic [2:0]         reference;
+
+  // Register the BIST flag here, on this unit's clock. It loads the synchronized bist_en, as the
+  // controller's own flag does, so both are equal in every cycle. The controller's copy comes over a
+  // gated clock from across the die and was the longest path into the alignment search.
+  logic bist_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_en_sync;
+    end
+  end
 
   // register the symbol event and the lock flags
   logic         event_valid;

@@ -361,7 +361,7 @@ module simrx_core
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .run            (config_loaded),
-    .bist_active    (bist_active),
+    .bist_en_sync   (bist_en_sync),
     .sc_enable      (cfg_sc_enable),
     .sym_valid      (sym_valid),
     .sym_index      (sym_index),
@@ -469,6 +469,9 @@ module simrx_core
     .align_dout    (align_dout),
     .log_dout      (log_dout)
   );
+
+  // The combiner keeps its own copy of the BIST flag
+  a_bist_flag_copy: assert property (@(posedge core_clk) disable iff (!core_rst_n) u_combiner.bist_active == bist_active);
 
   // forwarded outputs
   output_if u_output_if (

@@ -21,13 +21,6 @@ set sram_clock_lead_ns 0.7
 set forwarded_delay_ns 0.7
 set forwarded_delay_cell sg13g2_dlygate4sd3_1
 
-# Removal in scan shift: delay cells with their delay at the fast corner and a light load, from the kit's Liberty
-# rst_n into the ring and ADC reset synchronizers is bounded above in functional mode (a core period from the pin),
-# and a cell gives about 2.2 times its fast delay at the slow corner, so the shift repair adds delay in small steps
-# and with a smaller margin than hold.
-set shift_removal_cells {sg13g2_dlygate4sd1_1 0.11 sg13g2_dlygate4sd2_1 0.17 sg13g2_dlygate4sd3_1 0.29}
-set shift_removal_margin_ns 0.05
-
 # Timing repair
 # The delay cells stay barred in synthesis but serve hold repair.
 set backend_dont_use [lsearch -all -inline -not $dont_use sg13g2_dlygate*]
@@ -114,22 +107,19 @@ proc skip_generated_clock_hold {} {
   set_false_path -hold -to [get_ports {gain[*] soft[*] soft_valid rx_lock}]
 }
 
-# Delay the data into chosen endpoints until their hold or removal is met
-# Each round adds one delay cell right ahead of every endpoint that still misses, so that the delay reaches no other
-# load of the net, and leaves an endpoint alone once its setup slack falls under 1 ns. The path search takes the
-# options of find_timing_paths that pick the endpoints. A ladder of {cell delay ...}, smallest first, picks the
-# smallest cell whose delay covers what the endpoint lacks, or else the largest; without one every cell is the
-# forwarded-output delay cell.
+# Delay the data into chosen endpoints until their hold is met
+# Each round adds one forwarded-output delay cell right ahead of every endpoint that still misses, so that the delay
+# reaches no other load of the net, and leaves an endpoint alone once its setup slack falls under 1 ns. The path
+# search takes the options of find_timing_paths that pick the endpoints.
 set endpoint_hold_cells 0
-proc repair_endpoint_hold {margin label search {ladder {}}} {
+proc repair_endpoint_hold {margin label search} {
   set added 0
   for {set round 0} {$round < 12} {incr round} {
     # Read the path ends before any edit, which frees them
     set ends [lmap end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
-      -endpoint_path_count 1 {*}$search] {list [get_property $end endpoint] [get_property $end slack]}]
+      -endpoint_path_count 1 {*}$search] {get_property $end endpoint}]
     set changed 0
-    foreach end $ends {
-      lassign $end pin slack
+    foreach pin $ends {
       set setup [get_property $pin slack_max]
       if {$setup ne "" && $setup < 1.0} {
         continue
@@ -138,13 +128,9 @@ proc repair_endpoint_hold {margin label search {ladder {}}} {
       if {$iterm eq "NULL"} {
         continue
       }
-      set cell $::forwarded_delay_cell
-      foreach {cell delay} $ladder {
-        if {$delay >= $margin - $slack} break
-      }
       lassign [$iterm getAvgXY] found x y
       set name [lindex [split $label ,] 0]_hold_[incr ::endpoint_hold_cells]
-      add_buffer $cell $name [$iterm getNet] [list $iterm] [microns $x] [microns $y]
+      add_buffer $::forwarded_delay_cell $name [$iterm getNet] [list $iterm] [microns $x] [microns $y]
       incr added
       incr changed
     }
@@ -156,17 +142,11 @@ proc repair_endpoint_hold {margin label search {ladder {}}} {
   puts "$label: added $added delay cells, [llength $left] endpoints still miss: [join [lrange $left 0 9] {, }]"
 }
 
-# Repair hold into the divided-clock registers, and removal at the reset synchronizers
+# Repair hold into the divided-clock registers
 # With both corners loaded, the slow corner's figures for core_div4 are exact, and the fast corner needs less,
-# because the divided clock's extra latency and the delay cells both shrink there. The reset input meets its
-# synchronizers after the whole clock tree's latency, and delay shared on rst_n would also reach the ADC and ring
-# synchronizers, whose setup bound counts from the pin.
+# because the divided clock's extra latency and the delay cells both shrink there.
 proc repair_divided_hold {margin label} {
   repair_endpoint_hold $margin "$label, divided clock" [list -corner slow -to [get_clocks core_div4]]
-  foreach corner {slow fast} {
-    repair_endpoint_hold $margin "$label, reset at $corner" [list -corner $corner -from [get_ports rst_n] \
-      -to [get_clocks core_clk]]
-  }
 }
 
 # Bring the parasitics up to date after an edit, from placement unless the wires are extracted
