@@ -40,8 +40,23 @@ puts "root [$root getName], trunk buffer [$trunk_buffer getName], [llength $nets
 
 # Measure every routed segment against twice the layer's minimum width
 # The wire is decoded path by path: a segment takes its width from the path's rule, or from the net's
-# non-default rule on the layer that a via leads to. Segments of 1 um or less are via landings and pin
-# access, and are left out.
+# non-default rule on the layer that a via leads to. Segments of 1 um or less are via landings, and are left
+# out. A narrow segment that a ruled segment of the same net covers on the same layer is as wide as that one.
+proc covered {segment ruled_segments} {
+  lassign $segment layer x1 y1 x2 y2
+  foreach wide $ruled_segments {
+    lassign $wide wide_layer wx1 wy1 wx2 wy2
+    if {$wide_layer ne $layer} continue
+    if {$x1 == $x2 && $wx1 == $wx2 && $wx1 == $x1 && min($wy1, $wy2) <= min($y1, $y2) && max($wy1, $wy2) >= max($y1, $y2)} {
+      return 1
+    }
+    if {$y1 == $y2 && $wy1 == $wy2 && $wy1 == $y1 && min($wx1, $wx2) <= min($x1, $x2) && max($wx1, $wx2) >= max($x1, $x2)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc segment_width {layer ruled net} {
   set ndr [$net getNonDefaultRule]
   if {$ruled && $ndr ne "NULL" && [$ndr getLayerRule $layer] ne "NULL"} {
@@ -68,6 +83,8 @@ foreach net $nets {
   set layer NULL
   set ruled 0
   set previous {}
+  set ruled_segments {}
+  set narrow_segments {}
   while {1} {
     set opcode [$decoder next]
     if {$opcode == $odb::dbWireDecoder_END_DECODE} break
@@ -88,16 +105,29 @@ foreach net $nets {
           set width [segment_width $layer $ruled $net]
           incr segments
           set length [expr {$length + [microns $span]}]
-          set ratio [expr {double($width) / [$layer getWidth]}]
-          set net_ratio [expr {min($net_ratio, $ratio)}]
-          if {$width < 2 * [$layer getWidth]} {
-            lappend problems [format "%s: %.3f um wide on %s for %.2f um, minimum width %.3f um" [$net getName] \
-              [microns $width] [$layer getName] [microns $span] [microns [$layer getWidth]]]
+          set segment [list $layer {*}$previous {*}$point]
+          if {$width >= 2 * [$layer getWidth]} {
+            lappend ruled_segments $segment
+            set net_ratio [expr {min($net_ratio, double($width) / [$layer getWidth])}]
+          } else {
+            lappend narrow_segments [list $segment $width $span]
           }
         }
       }
       set previous $point
     }
+  }
+  set widened 0
+  foreach entry $narrow_segments {
+    lassign $entry segment width span
+    set layer [lindex $segment 0]
+    if {[covered $segment $ruled_segments]} {
+      incr widened
+      continue
+    }
+    set net_ratio [expr {min($net_ratio, double($width) / [$layer getWidth])}]
+    lappend problems [format "%s: %.3f um wide on %s for %.2f um, minimum width %.3f um" [$net getName] \
+      [microns $width] [$layer getName] [microns $span] [microns [$layer getWidth]]]
   }
   if {$segments == 0} {
     lappend problems "[$net getName] has no routed segment longer than 1 um"
@@ -105,8 +135,8 @@ foreach net $nets {
   }
   incr judged $segments
   set narrowest_ratio [expr {min($narrowest_ratio, $net_ratio)}]
-  puts [format "  %-40s %4d segments, %8.1f um, narrowest %.2f times minimum width" [$net getName] $segments \
-    $length $net_ratio]
+  puts [format "  %-40s %4d segments, %8.1f um, %d narrow under a ruled one, narrowest %.2f times minimum width" \
+    [$net getName] $segments $length $widened $net_ratio]
 }
 
 if {$judged} {

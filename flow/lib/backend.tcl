@@ -623,6 +623,79 @@ proc cell_places {} {
 # Unchanged cells are locked during legalization. The clock trunks are routed afresh with the changed nets: a trunk
 # that is read back into the router with its wide rule loses the taper of its pin segments, and its repair in place
 # can leave wire pieces out next to the pins without any marker.
+# List the segments of a ruled net that the router left at default width
+# The router tapers a ruled net to default width within three track pitches of each cell pin (its pin access
+# taper), and the trunk rule must hold up to the pins. Each segment is {layer junction x y}: it runs back from the
+# wire point with that junction id to (x, y), which may be a via.
+proc default_width_segments {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments {}
+  set layer NULL
+  set ruled 0
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set ruled 0
+      set previous {}
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+      set layer [$decoder getLayer]
+      set ruled 0
+      set previous $points([$decoder getJunctionValue])
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      set ruled 1
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set junction [$decoder getJunctionId]
+      set points($junction) $point
+      if {!$ruled && [llength $previous] && $previous ne $point} {
+        lappend segments [list $layer $junction {*}$previous]
+      }
+      set previous $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set points([$decoder getJunctionId]) $previous
+      set layer [$decoder getLayer]
+    }
+  }
+  return $segments
+}
+
+# Lay a ruled path over each pin access taper of the ruled nets, then check the widened places
+# The wide path starts at the taper's own wire point, so the net stays one connected wire. The router's own
+# checker judges a box 5 um around each one, and any marker stops the flow.
+proc widen_trunk_tapers {folder} {
+  set boxes {}
+  foreach net [rule_nets] {
+    set segments [default_width_segments $net]
+    if {![llength $segments]} continue
+    set ndr [$net getNonDefaultRule]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    foreach segment $segments {
+      lassign $segment layer junction x y
+      $encoder newPath $junction ROUTED [$ndr getLayerRule $layer]
+      $encoder addPoint $x $y
+      lappend boxes [list [expr {$x - 5000}] [expr {$y - 5000}] [expr {$x + 5000}] [expr {$y + 5000}]]
+    }
+    $encoder end
+  }
+  set markers 0
+  set report [file join $folder taper_drc.rpt]
+  foreach box $boxes {
+    drt::check_drc -box $box -output_file $report
+    set channel [open $report]
+    incr markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  puts "widened [llength $boxes] pin access tapers to the trunk rule, $markers markers around them"
+  if {$markers} {
+    error "$markers routing markers around the widened tapers"
+  }
+}
+
 proc route_eco_edits {before folder} {
   set block [ord::get_db_block]
   set locked {}
@@ -663,6 +736,7 @@ proc route_eco_edits {before folder} {
     detailed_route {*}$route_arguments
   }
   route_broken_trunks $route_arguments
+  widen_trunk_tapers $folder
   check_antennas -report_file $folder/antennas.txt
   global_connect
   require_supplies
