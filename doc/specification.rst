@@ -852,26 +852,97 @@ tracks free. A TopMetal2 line wider than 5 um keeps 5 um from any TopMetal2 line
 for more than 50 um (rule TM2.bR), in the straps and the ring as well. Signals route on Metal1 to
 Metal5.
 
-Each VDD and VSS pad joins the ring through links across the pad ring's clearance. VDD links run on
-TopMetal2. A VSS link on the east or west side steps from TopMetal2 to TopMetal1 past the outer VDD
-ring line, since each pad carries its supply rails on TopMetal2 only. Every link is laid as strips
-at most 25 um wide and 5 um apart, because TopMetal1 and TopMetal2 wider than 30 um need slits (rule
-Slt.c), and a link keeps 5 um across its width from the end of any strap of the other supply. The
-bond pad cell joins its own metal layers, so the grid puts no TopVia2 inside a bond pad, where the
-kit does not allow one under the passivation opening (rule Pad.kR).
-
 The denser TopMetal1 straps of the front-end band end in the middle of a cell row, so that the end of
 a strap never cuts a via stack on a follow-pin and stays on the 5 nm drawing grid.
+
+Pad links
+~~~~~~~~~
+
+Each VDD and VSS pad joins the core ring through a link across the pad ring's clearance. A pad
+carries its supply rails on TopMetal2 only, with the VSS rail nearest the core and the VDD rail
+behind it. A VDD link therefore runs on TopMetal2 and reaches 38.5 um into its pad, and a VSS link
+reaches 20 um. A VSS link crosses the outer VDD ring line on the other top metal. On the north side
+it runs on TopMetal1, and on the east and west sides it starts on TopMetal2 and steps to TopMetal1
+3 um past that line. TopVia2 arrays join the two layers where a link overlaps its own ring line or
+pad rail.
+
+A link spans its pad's 80 um less 7.5 um at each side, 65 um, so the links of two neighbouring pads
+stay at least 15 um apart. TopMetal1 and TopMetal2 wider than 30 um need slits (rule Slt.c), so a
+link is laid as parallel strips 5 um apart, in the smallest number that keeps each strip at most
+25 um wide. A full link of 65 um becomes three strips of 18.3 um. The 5 um gap also meets the
+TopMetal2 spacing for wide lines (rule TM2.bR).
+
+The core straps run on into the outer ring line, so a link across the ring can meet the end of a
+strap of the other supply, which shorts VDD to VSS. This happened in run signoff-full1 (see its run
+record). A link therefore keeps 5 um across its width from every wire of the other supply on its
+layer that reaches into it, and it is laid on the widest part of its width that stays clear. The
+power grid stage stops if less than 10 um remain. The narrowed links come out 40 to 62 um wide.
+
+The bond pad cell joins its own metal layers, so the grid puts no TopVia2 inside a bond pad, where
+the kit does not allow one under the passivation opening (rule Pad.kR). The vias that the grid
+generator places there are removed.
 
 Fill
 ~~~~
 
-Activ and GatPoly fill is drawn in 50 um fields, two in five for Activ and the rest for GatPoly,
-clear of every cell, pad and macro outline. Metal1 to Metal5 are filled with tiles placed in each
-free polygon from its own origin and then snapped to the 5 nm drawing grid. Metal2 and Metal3 take
-dense tiles at 0.45 um spacing, and the other three layers sparse squares, which keeps Metal4 and
-Metal5 under the 60% global maximum. TopMetal1 and TopMetal2 are filled by the kit's filler. Decap
-cells are not used, because they break the Metal1 spacing rule M1.b.
+The chip is delivered filled. The rows are filled with plain filler cells (sg13g2_fill_8 down to
+sg13g2_fill_1). Decap cells are not used, because they break the Metal1 spacing rule M1.b. After the
+GDS is streamed with the seal ring, the flow's own fill draws Activ, GatPoly and Metal1 to Metal5,
+and the kit's filler draws TopMetal1 and TopMetal2. The kit's own Activ fill does not finish in
+reasonable time on a die of this size.
+
+.. list-table:: Fill rules
+   :header-rows: 1
+   :widths: 16 34 28 22
+
+   * - Layer
+     - Drawn as
+     - Kept out of
+     - Density to meet
+   * - Activ
+     - 4 x 4 um squares on a 5 um pitch, in two of every five 50 um fields
+     - every cell, pad and macro outline grown by 1.5 um, and 2 um inside the seal ring
+     - 35% to 55% globally (AFil.g, AFil.g1), 25% to 65% in every 800 um window (AFil.g2,
+       AFil.g3)
+   * - GatPoly
+     - 5 x 1.4 um strips on a 5.8 x 2.2 um pitch, in the other fields, 1.1 um clear of Activ fill
+     - as Activ
+     - at least 15% globally (GFil.g)
+   * - Metal2, Metal3
+     - dense tiles of 2 x 2, 1 x 5, 5 x 1, 1 x 2, 2 x 1 and 1 x 1 um, largest first, 0.45 um
+       apart and 0.45 um from drawn metal
+     - SRAM, pad and bond pad outlines grown by 1 um, 1 um around transistor gates (TRANS), areas
+       marked NoMetFiller, and 3 um inside the seal ring
+     - 35% to 60% globally (Mn.j, Mn.k), 25% to 75% in every 800 um window (MFil.h, MFil.k)
+   * - Metal1, Metal4, Metal5
+     - sparse squares of 2 x 2 um and 1 x 1 um, 1 um apart and 0.5 um from drawn metal
+     - as Metal2
+     - as Metal2
+   * - TopMetal1, TopMetal2
+     - the kit's filler
+     - the kit's filler rules
+     - 25% to 70% globally (TM1.c, TM1.d, TM2.c, TM2.d)
+
+The cell outlines stand in for the devices inside them, so the front-end fill reads no device layer,
+and the 1.5 um margin is the kit's largest front-end spacing. The cells bring about 31% Activ and
+11% GatPoly, against global minimums of 35% and 15%. Fill of one layer must keep 1.1 um from the
+other, so the two cannot share a field. A field at column c and row r takes Activ when (c + 2r)
+modulo 5 is 0 or 1, and GatPoly otherwise. An even split left GatPoly at exactly 15.0%, which is why
+Activ takes only two fields in five.
+
+Metal fill tiles are placed in each free polygon from that polygon's own origin. Each tile sits in
+the middle of a footprint one tile spacing larger, so that neighbours keep exactly that spacing. The
+kit's filler sets its tiles on one fixed grid, which in run signoff-full1 left Metal2 under its
+global minimum and Metal2 to Metal5 under the window minimum in a few windows. Metal2 and Metal3
+are therefore filled densely, at 0.45 um against the kit's minimum spacing of 0.42 um. A dense fill
+took Metal4 over its 60% global maximum, and the three other layers are dense enough already, so
+they take sparse squares.
+
+A tile placed from its polygon's origin can fall between grid points. Every tile, of the front-end
+and the metal fill alike, is snapped to the 5 nm drawing grid, and any metal tile that then breaks a
+spacing or width rule is dropped. Off-grid GatPoly fill gave 93,386 markers in run signoff-full1.
+The densities reached are given in the record of run backfix-1, and the sign-off DRC runs the kit's
+density deck on the filled GDS.
 
 Supply limits
 ~~~~~~~~~~~~~
@@ -909,10 +980,10 @@ Clock tree
 
 core_clk enters at the middle of the north side. Its root runs straight south to a trunk buffer at
 the core's centre, from which first-level trunks feed the regions. The root and first-level trunk
-nets use a non-default rule of twice minimum width and spacing.
+nets use a non-default rule of twice minimum width and spacing (see `Trunk rule`_).
 
 The SRAM clock pins (A_CLK and A_BIST_CLK) are taken off the macro tree and joined to the register
-tree about 0.7 ns ahead of the registers beside each macro (see `SRAM timing`_).
+tree about 0.7 ns ahead of the registers beside each macro (see `SRAM clock taps`_).
 
 The ADC, ring and divided clocks have trees of their own behind their clock muxes.
 
@@ -949,6 +1020,56 @@ and ring reset synchronizers, whose bound counts from the pin. Paths that only s
 such as the ADC FIFO pointers into their synchronizers, get hold repair in a stage of their own
 with the shift constraints.
 
+Trunk rule
+~~~~~~~~~~
+
+The hand-off sheet asks for the root and first-level clock trunks at least twice minimum width. The
+root net runs from the core_clk pad to the trunk buffer (sg13g2_buf_16) at the core centre, about
+590 um straight south. The first level runs from the trunk buffer to the heads of the clock gate
+tree and the register tree, through the balance buffers where the tree stage adds them, and it ends
+with the net on which the tree first branches. These nets carry the rule clock_trunk, which doubles
+the default width and spacing on every routing layer. On Metal3 to Metal5, where clock nets route,
+a trunk is therefore 0.40 um wide and keeps 0.42 um from its neighbours. The flow creates this rule
+itself and assigns it after the tree is built, because the tree builder's own rule doubles the
+spacing only and upsets the later timing repair (ODB-0445).
+
+A trunk tapers to default width where the router leaves it to reach a pin. These pin-access tapers
+lie on Metal2 and Metal3, at the pins of the core_clk pad, the trunk buffer, the balance buffers and
+the tree heads that the trunk nets join. A segment of at most 1 um counts as a via landing or pin
+access, and every longer segment of a trunk net must be at twice minimum width.
+
+A trunk that an ECO reads back into the router with its wide rule loses the tapers of its pin
+segments, and its repair in place can leave wire pieces out next to the pins without any router
+marker. Run signoff-full1 found three trunk nets open in this way. Every net with a non-default
+rule is therefore routed afresh together with the nets that an ECO touches. After each detailed
+route the flow counts the wire pieces that join each such net's pins, routes a broken net again up
+to twice, and stops if one stays open.
+
+SRAM clock taps
+~~~~~~~~~~~~~~~
+
+Each SRAM's A_CLK and A_BIST_CLK are taken off the core clock before the tree is built and joined to
+it afterwards, so that the macro's clock arrives 0.7 ns before the mean clock arrival of the
+registers around it. The lead is derived in `SRAM timing`_. It turns the hold deficit of about
+0.6 ns at the SRAM inputs into a small surplus, and the write path keeps about 5 ns of setup.
+
+The registers that set the target are those placed within 100 um of the macro's pin edge and no
+more than 20 um beyond its ends, which covers the write and capture registers in the channel. For
+each buffered net of the core clock tree, the flow estimates the arrival that a new buffer fed from
+that net would give at the macro's clock pins. The estimate is the arrival at the net's driver, plus
+0.15 ns for the buffer and 0.2 ps for each micron of wire from the driver. The net whose estimate
+comes nearest the target is taken, among the nets with room for one more load under the fanout
+limit of 8, with the nearer net winning a tie. Both clock pins then hang on a new sg13g2_buf_8,
+placed in the channel 25 um outside the pin edge, just beyond the 20 um halo. After placement each
+tap is chosen again twice, with the target corrected by the error of its own estimate.
+
+The tree stage reports the lead of each SRAM. Run flow-2 built leads of 0.66 to 0.78 ns.
+
+Reset constraints
+~~~~~~~~~~~~~~~~~
+
+The timing constraints of the resets are described in this subsection.
+
 Main sizes and margins
 ----------------------
 
@@ -981,7 +1102,20 @@ the cycle after a read, and read data reach logic two cycles after the read requ
      - the deficit of about 0.6 ns becomes a surplus of about 0.1 ns before uncertainty, and hold
        repair covers the rest
 
-The hold cells that remain will be counted by region in the record of the first routed run.
+Hold repair near the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The early SRAM clock leaves the inputs of each SRAM about 0.1 ns of hold surplus before the 0.05 ns
+hold uncertainty. What remains is repaired with the rest of the design by the two-corner hold repair
+after the tree is built, after global routing and in the ECO on extracted wires, each with a margin
+of 0.05 ns. It places buffers and the delay cells sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and
+sg13g2_dlygate4sd3_1, which are barred in synthesis and serve only hold repair. The SRAM inputs get
+no repair of their own.
+
+The delay cells are counted by region on the ECO database. In run flow-2 it held 233 cells of
+sg13g2_dlygate4sd3_1 within 60 um of an SRAM, 1,486 in the front-end band and 766 elsewhere.
+Without the early clock, over 300 pins per side of every SRAM would need hold cells at its crowded
+pin edge.
 
 Port budgets
 ~~~~~~~~~~~~
