@@ -1014,11 +1014,9 @@ The divided clock core_div4 reaches its registers later than core_clk reaches th
 feed them, by the divider, the clock mux and a tree of its own. The flow gives each hold endpoint
 of core_div4 its own delay cells (sg13g2_dlygate4sd3_1) right ahead of the pin until hold is met at
 the slow corner, where a two-corner session gives exact figures. The fast corner needs less, since
-the extra latency and the delay cells both shrink there. The reset synchronizers' removal checks on
-rst_n are repaired the same way at both corners. A delay shared on rst_n would also reach the ADC
-and ring reset synchronizers, whose bound counts from the pin. Paths that only scan shift times,
-such as the ADC FIFO pointers into their synchronizers, get hold repair in a stage of their own
-with the shift constraints.
+the extra latency and the delay cells both shrink there. Paths that only scan shift times, such as
+the ADC FIFO pointers into their synchronizers, get hold repair in a stage of their own with the
+shift constraints.
 
 Trunk rule
 ~~~~~~~~~~
@@ -1033,10 +1031,14 @@ a trunk is therefore 0.40 um wide and keeps 0.42 um from its neighbours. The flo
 itself and assigns it after the tree is built, because the tree builder's own rule doubles the
 spacing only and upsets the later timing repair (ODB-0445).
 
-A trunk tapers to default width where the router leaves it to reach a pin. These pin-access tapers
-lie on Metal2 and Metal3, at the pins of the core_clk pad, the trunk buffer, the balance buffers and
-the tree heads that the trunk nets join. A segment of at most 1 um counts as a via landing or pin
-access, and every longer segment of a trunk net must be at twice minimum width.
+The router tapers a net with a non-default rule to default width within three track pitches of each
+cell pin, so that the pin can be reached without the rule's spacing. These pin-access tapers lie on
+Metal2 and Metal3, at the pins of the core_clk pad, the trunk buffer and the buffers that the trunk
+nets join, and run 1.3 to 2.1 um. The router has no setting that turns them off. After the last
+detailed route of the ECO stage, the flow therefore lays a path with the trunk rule over each taper,
+starting at the taper's own wire point, and the router's checker must find no marker within 5 um of
+each one. A segment of at most 1 um counts as a via landing, and every longer segment of a trunk net
+must be at twice minimum width or lie under a segment of the same net that is.
 
 A trunk that an ECO reads back into the router with its wide rule loses the tapers of its pin
 segments, and its repair in place can leave wire pieces out next to the pins without any router
@@ -1068,7 +1070,29 @@ The tree stage reports the lead of each SRAM. Run flow-2 built leads of 0.66 to 
 Reset constraints
 ~~~~~~~~~~~~~~~~~
 
-The timing constraints of the resets are described in this subsection.
+rst_n is asserted asynchronously and released through one ``reset_sync`` per domain (see
+`Resets`_). Outside test mode its only loads are the two flops of each of the five synchronizers
+(divider, ring, core, ADC and divided clock), and the constraints treat it as an asynchronous input
+of those pins alone:
+
+* Its input delay is 0 ns, because the board's reset has no relation to any clock.
+* Its path from the pin to each synchronizer flop's RESET_B is bounded by one core_clk period
+  (7.1428 ns), ignoring clock latency. Every synchronizer then sees a release within the core cycle
+  from which the reset timing in `Resets`_ counts, such as out_clk's first edge on the fourth or
+  fifth core_clk edge after rst_n rises.
+* Hold and removal at these pins are not checked. The two stages of each synchronizer take a release
+  at any phase of their clock, and the sign-off crossing check confirms that rst_n reaches only these
+  synchronizers.
+* Each synchronizer's release path, from its second flop into the flops of its domain, stays timed
+  for recovery and removal in the functional and BIST modes.
+
+In scan shift rst_n is constant. Every ``reset_sync`` passes rst_n straight through while test_mode is
+high, so a release then would reach every flop of the chip at once, with no synchronizer between. The
+scan procedure therefore holds rst_n high from before test_mode rises until after it falls, through
+every shift and capture cycle. To reset the chip during a test, you stop core_clk, pulse rst_n, and
+start core_clk again. The shift constraints set rst_n to 1 by case analysis, so no reset path is
+timed in shift. This replaces an earlier delay-cell repair of removal in shift, whose cells on rst_n
+ate into the functional bound.
 
 Main sizes and margins
 ----------------------
