@@ -3,13 +3,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib backend.tcl]
-set_thread_count $threads
-load_corner_stage place_detail
-set block [ord::get_db_block]
+set block [open_stage place_detail -corners 1 -layers $signal_layers -dont_use $backend_dont_use]
 read_mode_sdc func
-set_layer_resistances
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [get_lib_cells $backend_dont_use]
 
 # Take the SRAM clock pins off the core clock
 # They join the register tree after the tree is built, about 0.7 ns ahead of the registers beside each macro.

@@ -3,12 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib backend.tcl]
-set_thread_count $threads
-load_corner_stage route_detail
-set block [ord::get_db_block]
-set_layer_resistances
-set_routing_layers -signal $route_signal_layers -clock $clock_layers
-set_dont_use [get_lib_cells $backend_dont_use]
+set block [open_stage route_detail -corners 1 -layers $route_signal_layers -dont_use $backend_dont_use]
 set folder [stage_dir eco]
 
 # Read the routed wires' parasitics
@@ -66,8 +61,6 @@ route_eco_edits $before $folder
 save_stage eco
 
 # Extract the repaired wires and report
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $folder/eco.spef
-read_corner_spef $folder/eco.spef
+extract_stage eco
 report_corner_slack eco "extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt

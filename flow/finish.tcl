@@ -3,10 +3,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib backend.tcl]
-set_thread_count $threads
 set source_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}]
-load_stage $source_stage
-set block [ord::get_db_block]
+set block [open_stage $source_stage]
 set folder [stage_dir finish]
 
 # Fill the rows with plain filler cells

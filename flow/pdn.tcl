@@ -2,9 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
-set_thread_count $threads
-load_stage floorplan
-set block [ord::get_db_block]
+set block [open_stage floorplan]
 
 # Join cell and SRAM supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -2,16 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
-set_thread_count $threads
-load_stage place_global
-set block [ord::get_db_block]
+set block [open_stage place_global -layers $signal_layers -dont_use $dont_use]
 read_mode_sdc func
 
 # Free the test controls, so that repair also buffers scan_en and test_mode for the test modes
 unset_case_analysis [get_ports {test_mode scan_en bist_en}]
-set_layer_resistances
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [get_lib_cells $dont_use]
 
 # Repair slew, capacitance and fanout on the placed nets
 # The pads' outside pins face the 10 pF board load, which the resizer cannot help, so they are left to their tables.

@@ -2,14 +2,9 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
-set_thread_count $threads
-load_stage pdn
-set block [ord::get_db_block]
+set block [open_stage pdn -layers $signal_layers -dont_use $dont_use]
 read_mode_sdc func
-set_layer_resistances
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_dont_use [get_lib_cells $dont_use]
 
 # Place the cells
 # Timing-driven mode stays off, because it crashed on this kit with scan flops.

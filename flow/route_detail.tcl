@@ -3,11 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib backend.tcl]
-set_thread_count $threads
-load_corner_stage route_global
-set block [ord::get_db_block]
-set_layer_resistances
-set_routing_layers -signal $route_signal_layers -clock $clock_layers
+set block [open_stage route_global -corners 1 -layers $route_signal_layers]
 set folder [stage_dir route_detail]
 
 # Route on the global guides
@@ -34,11 +30,7 @@ report_design_area
 save_stage route_detail
 
 # Extract the routed wires for the ECO and report
-# The database is saved first, because extract_parasitics rewrites the router's wires in a form that a later
-# detailed_route cannot read back (DRT-1010).
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $folder/route_detail.spef
-read_corner_spef $folder/route_detail.spef
+extract_stage route_detail
 read_built_sdc func
 skip_generated_clock_hold
 report_corner_slack route_detail "extracted"

@@ -3,14 +3,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib backend.tcl]
-set_thread_count $threads
-load_corner_stage shift_hold
-set block [ord::get_db_block]
+set block [open_stage shift_hold -corners 1 -layers $route_signal_layers -dont_use $backend_dont_use]
 read_built_sdc func
 skip_generated_clock_hold
-set_layer_resistances
-set_routing_layers -signal $route_signal_layers -clock $clock_layers
-set_dont_use [get_lib_cells $backend_dont_use]
 set folder [stage_dir route_global]
 
 # Reserve tracks by layer

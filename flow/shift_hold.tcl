@@ -3,12 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib backend.tcl]
-set_thread_count $threads
-load_corner_stage cts
-set block [ord::get_db_block]
-set_layer_resistances
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [get_lib_cells $backend_dont_use]
+set block [open_stage cts -corners 1 -layers $signal_layers -dont_use $backend_dont_use]
 
 # Time the tree in shift
 # The test clock muxes put the ADC, ring and divided-clock registers on core_clk, so paths that cross domains in

@@ -149,6 +149,17 @@ proc repair_divided_hold {margin label} {
   repair_endpoint_hold $margin "$label, divided clock" [list -corner slow -to [get_clocks core_div4]]
 }
 
+# Extract the routed wires into the stage's SPEF and time with them at both corners
+# Save the database first, because extract_parasitics rewrites the router's wires in a form that a later
+# detailed_route cannot read back (DRT-1010).
+proc extract_stage {stage} {
+  set spef [file join [stage_dir $stage] $stage.spef]
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_corner_spef $spef
+  set ::extracted 1
+}
+
 # Bring the parasitics up to date after an edit, from placement unless the wires are extracted
 proc estimate_edit_parasitics {} {
   if {![info exists ::extracted] || !$::extracted} {

@@ -25,6 +25,26 @@ proc load_stage {stage} {
   read_db [file join $::build_root $stage $stage.odb]
 }
 
+# Open a stage on the saved database of the stage before it
+# -corners reads the slow and fast views (from the clock tree on), -layers sets the signal routing layers with the
+# clock layers, and -dont_use the cells that repair must leave alone.
+proc open_stage {previous args} {
+  set_thread_count $::threads
+  if {[dict exists $args -corners]} {
+    load_corner_stage $previous
+  } else {
+    load_stage $previous
+  }
+  if {[dict exists $args -layers]} {
+    set_layer_resistances
+    set_routing_layers -signal [dict get $args -layers] -clock $::clock_layers
+  }
+  if {[dict exists $args -dont_use]} {
+    set_dont_use [get_lib_cells [dict get $args -dont_use]]
+  }
+  return [ord::get_db_block]
+}
+
 proc save_stage {stage} {
   set folder [stage_dir $stage]
   write_db [file join $folder $stage.odb]
