@@ -142,8 +142,9 @@ mutants:
 ci:
 	scripts/ci.sh
 
-# Layout picture of the filled GDS for the README
+# Layout pictures: the plan view without fill for the README, and the filled GDS
 picture: $(FINISH)
+	$$PYTHON_EXE scripts/layout_picture.py --plan $(FINISH) runs/simrx_plan.png 900
 	$$PYTHON_EXE scripts/layout_picture.py $(FINISH) runs/simrx_layout.png 900
 
 # Own checks after the sign-off command, on its final netlist, parasitics and currents
