@@ -158,7 +158,7 @@ POWER_ODB ?= $(FLOW_BUILD)/finish/finish.odb
 PHYSCHK ?= build/physchk
 OWN_CHECKS := scan-sim bist-sim four-state check-pinout check-utilization check-clock-trunks check-clock-slew \
   check-tm2-spacing check-static-ir check-supply-em check-loop-latency
-.PHONY: own-checks bist-activity $(OWN_CHECKS)
+.PHONY: own-checks bist-activity density-map $(OWN_CHECKS)
 
 own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -198,6 +198,11 @@ check-supply-em:
 	CHECK_DB=$(POWER_ODB) CHECK_POWERS=$(PHYSCHK)/ir_bist/workloads.csv \
 	  CHECK_CURRENTS="func:$(SIGNOFF_OUT)/ir bist:$(PHYSCHK)/ir_bist" \
 	  $(OPENROAD) -python -exit scripts/check_supply_em.py
+
+# Placement density picture of the final database, for the run record
+density-map:
+	mkdir -p $(PHYSCHK)
+	CHECK_DB=$(FINAL_ODB) CHECK_PICTURE=$(PHYSCHK)/density.png $(OPENROAD) -python -exit scripts/density_map.py
 
 check-loop-latency:
 	CHECK_OUT=$(PHYSCHK)/latency $(PYTHON) scripts/check_loop_latency.py
