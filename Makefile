@@ -156,9 +156,9 @@ CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics
 BIST_ACTIVITY ?= build/netsim/activity_bist/bist.activity
 POWER_ODB ?= $(FLOW_BUILD)/finish/finish.odb
 PHYSCHK ?= build/physchk
-OWN_CHECKS := scan-sim bist-sim four-state check-pinout check-utilization check-clock-trunks check-clock-slew \
-  check-tm2-spacing check-static-ir check-supply-em check-loop-latency
-.PHONY: own-checks bist-activity $(OWN_CHECKS)
+OWN_CHECKS := scan-sim bist-sim four-state check-pinout check-utilization check-clock-trunks check-routing-layers \
+  check-clock-slew check-tm2-spacing check-static-ir check-supply-em check-loop-latency
+.PHONY: own-checks bist-activity check-routing-layers-bad $(OWN_CHECKS)
 
 own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -173,8 +173,16 @@ bist-sim:
 four-state:
 	scripts/four_state_sim.sh build/netsim/four_state
 
-check-pinout check-utilization check-clock-trunks:
+check-pinout check-utilization check-clock-trunks check-routing-layers:
 	CHECK_DB=$(FINAL_ODB) $(OPENROAD) -no_init -exit scripts/$(subst -,_,$@).tcl
+
+# The layer check on a copy with one signal wire on TopMetal1, where it must fail on that wire alone
+LAYERS_BAD := build/checks/routing_layers_bad
+check-routing-layers-bad:
+	mkdir -p $(dir $(LAYERS_BAD))
+	CHECK_DB=$(FINAL_ODB) CHECK_OUT=$(LAYERS_BAD).odb $(OPENROAD) -no_init -exit scripts/tests/wire_on_top_metal.tcl
+	! CHECK_DB=$(LAYERS_BAD).odb $(OPENROAD) -no_init -exit scripts/check_routing_layers.tcl | tee $(LAYERS_BAD).log
+	grep -q '^FAIL routing_layers: 1 segments or vias outside Metal1 to Metal5, 0 nets not read' $(LAYERS_BAD).log
 
 check-clock-slew:
 	CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl

@@ -190,3 +190,57 @@ sign-off command's figure. A power session set up as in the static IR check give
 from the sign-off activity, so the two workloads are compared by one method and differ only in their
 activity. The SRAM power is an estimate, because the access energies of the kit Liberty depend on the
 enable pins, which the power analysis weights by their duty and not by the operation of each cycle.
+
+Routing layers
+--------------
+
+The specification routes signals on Metal1 to Metal5. ``make check-routing-layers`` runs
+scripts/check_routing_layers.tcl on the final routed database (``CHECK_DB``, by default
+build/flow/eco/eco.odb) and decodes the routed wire and any special wire of every signal and clock
+net into segments, patches and vias. Each of them must lie on Metal1 to Metal5, and a via counts on
+both of its layers. The supply nets are left to the power grid checks.
+
+The pad cells' and bond pads' own pins are not wires and are set aside. Each of the 43 port nets joins
+a pad cell's pad pin to its bond pad through their overlapping pins and has no wire, and its port pin
+is a 70 um square on TopMetal2 over the bond pad. The check counts these nets and their port pins by
+layer. Nets with a single pin and no wire (tie cells without a load) are named and set aside as well.
+Any other net without a wire, or a wire that cannot be decoded, fails the check, as does every shape
+outside Metal1 to Metal5, of which the first 20 are listed.
+
+.. list-table:: Routing layers of the final database of a clean build
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - Layer
+     - Segments and patches
+     - Via landings
+   * - Metal1
+     - 0
+     - 270,182
+   * - Metal2
+     - 411,885
+     - 522,555
+   * - Metal3
+     - 198,345
+     - 290,541
+   * - Metal4
+     - 29,976
+     - 48,749
+   * - Metal5
+     - 7,526
+     - 10,581
+
+On that database the check reads 82,096 routed nets with 571,304 vias, sets aside the 43 port nets
+with their 43 port pins on TopMetal2 and four single-pin tie nets, and passes with
+``pass routing_layers: every wire and via of 82096 signal and clock nets lies on Metal1 to Metal5``.
+
+``make check-routing-layers-bad`` shows the check failing. scripts/tests/wire_on_top_metal.tcl writes
+a copy of the database to build/checks/routing_layers_bad.odb in which the first path of one signal
+net (net4, a Metal2 run of 0.55 um) lies on TopMetal1, and the check must then fail on that shape
+alone::
+
+  net4: wire on TopMetal1 from (794.400, 1322.580) to (794.400, 1323.130)
+  FAIL routing_layers: 1 segments or vias outside Metal1 to Metal5, 0 nets not read
+
+scripts/check_floorplan.tcl reads the routed wires through the same procedure
+(scripts/lib/routed_layers.tcl), so its layer test also holds on a routed database.

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+source [file join [file dirname [info script]] lib routed_layers.tcl]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_root/place_global/place_global.odb"}]
 read_views
 read_db $database
@@ -281,17 +282,13 @@ if {$signal_layers ne "Metal1-Metal5"} {
   lappend problems "flow setting signal_layers is $signal_layers, not Metal1-Metal5"
 }
 set tech [ord::get_db_tech]
-set top [$tech findLayer Metal5]
-set bottom [$tech findLayer Metal1]
+set lowest [[$tech findLayer Metal1] getRoutingLevel]
+set highest [[$tech findLayer Metal5] getRoutingLevel]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top getRoutingLevel]} {
-      lappend problems "[$net getName] routes on [[$shape getTechLayer] getName]"
-      break
-    }
+  set outside [lindex [net_layer_use $net $lowest $highest] 1]
+  if {[llength $outside]} {
+    lappend problems "[$net getName] has [llength $outside] shapes outside Metal1 to Metal5, first [lindex $outside 0]"
   }
 }
 set grid_layers {}
