@@ -121,6 +121,20 @@ $(VIEWS)/simrx_top_%.lib: $(FINISH) flow/views_corner.tcl $(SDC) $(BACKEND)
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(OPENROAD) -no_init -exit -log $(VIEWS)/views_$*.log flow/views_corner.tcl
 
+# Hand-off views read back into a one-instance top, after make views
+.PHONY: check-views check-views-bad
+check-views:
+	CHECK_OUT=build/checks/views $(OPENROAD) -no_init -exit scripts/check_views.tcl
+
+# The view check on an abstract without the rst_n pin, where it must fail on that pin alone
+VIEWS_BAD := build/checks/views_bad
+check-views-bad:
+	mkdir -p $(VIEWS_BAD)
+	awk '/^  PIN rst_n$$/,/^  END rst_n$$/ {next} {print}' $(VIEWS)/simrx_top.lef >$(VIEWS_BAD)/simrx_top.lef
+	! CHECK_LEF=$(VIEWS_BAD)/simrx_top.lef CHECK_OUT=$(VIEWS_BAD) $(OPENROAD) -no_init -exit scripts/check_views.tcl \
+	  | tee $(VIEWS_BAD)/check_views.log
+	grep -q '^FAIL views: 5 pin differences' $(VIEWS_BAD)/check_views.log
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 

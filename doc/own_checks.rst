@@ -244,3 +244,74 @@ alone::
 
 scripts/check_floorplan.tcl reads the routed wires through the same procedure
 (scripts/lib/routed_layers.tcl), so its layer test also holds on a routed database.
+
+Hand-off views
+--------------
+
+``make check-views`` reads the views of ``make views`` back as a chip integrator would and is not one
+of the own checks, because it needs those views. scripts/check_views.tcl reads the kit's technology
+and cell LEF with the abstract build/flow/views/simrx_top.lef, the timing model
+simrx_top_CORNER.lib of each corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C) beside the
+kit's standard cells of that corner, and the ports of simrx_top.v and simrx_top_pg.v. A missing or
+unreadable file fails the check.
+
+The pins must agree by name in the abstract, the three models and the netlist with supplies, and the
+signal pins by direction as well. The script then writes a top simrx_chip with one instance of
+simrx_top and its ports under build/checks/views/, links it and applies the port budgets of
+simrx_top_func.sdc, the mode in which the models were written. That SDC is changed in two ways and
+written out as simrx_chip_func.sdc:
+
+* core_div4 and out_clk are defined on the block's pins. core_div4 is the core_clk pin divided by
+  four, to which the model refers the forwarded outputs, and out_clk is core_div4 at the out_clk pin
+  without latency, since the model has no arc to out_clk. The forwarded outputs are therefore timed
+  against an ideal out_clk. Their setup slack is pessimistic and their hold slack optimistic by
+  out_clk's own delay, which the sign-off timing includes.
+* A false path from core_clk to out_clk is added, because the core_clk pin carries both clocks and
+  only core_div4 launches the forwarded outputs inside the block.
+
+Every port must then have a clock or a budget, and every endpoint must be timed. The model has no
+arc at out_clk, nor at bist_en, scan_en, test_mode and scan_out[3:0], which the functional mode holds
+constant. The script names these pins and lets the scan_out endpoints pass untimed. It prints
+the worst setup and hold slack of each clock at each corner and writes the paths to
+build/checks/views/timing_CORNER.rpt. Slack is reported but not judged, since sign-off times the
+block itself.
+
+.. list-table:: Worst slack in ns on the views of a clean build
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Corner
+     - Setup adc_clk
+     - Setup core_clk
+     - Setup out_clk
+     - Setup ring_clk
+     - Hold core_clk
+     - Hold ring_clk
+   * - slow_1p08V_125C
+     - 1.557
+     - 3.239
+     - 1.361
+     - 17.015
+     - 0.919
+     - 2.595
+   * - typ_1p20V_25C
+     - 3.167
+     - 4.036
+     - 6.738
+     - 20.553
+     - 0.499
+     - 1.552
+   * - fast_1p32V_m40C
+     - 4.053
+     - 4.433
+     - 9.553
+     - 22.479
+     - 0.267
+     - 1.008
+
+A passing run ends with ``pass views: the abstract, 3 models and the netlists agree on 47 pins, and
+every port of the block is constrained in func``. ``make check-views-bad`` removes the rst_n pin
+from a copy of the abstract, and the check must fail on it::
+
+  slow_1p08V_125C model has rst_n, which the abstract lacks
+  FAIL views: 5 pin differences between the abstract, the models and the netlists
