@@ -29,6 +29,10 @@ The netlist is the final netlist of the sign-off run by default. You can give an
 the flow, either as Verilog or as an OpenROAD database, which the script then writes out as Verilog
 with tests/netlist/write_netlist.tcl.
 
+The scan, BIST and four-state benches share one instance of simrx_top, tests/netlist/simrx_top_dut.svh,
+which holds the ADC bus at mid-scale (512) and the ring inputs idle. Each bench declares the clocks,
+rst_n and the four test inputs (scan_in, scan_en, bist_en, test_mode) that the instance reads.
+
 Gate-level models
 -----------------
 

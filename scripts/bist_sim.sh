@@ -13,6 +13,7 @@ started=$SECONDS
 # Check the inputs
 require_files "SRAM model" "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$fault_model"
+require_files "bench include" tests/netlist/simrx_top_dut.svh
 rm -rf "$folder"
 mkdir -p "$folder"
 prepare_netlist "$netlist_source" "$folder"

@@ -12,7 +12,7 @@ started=$SECONDS
 rtl=("$rtl_folder/simrx_pkg.sv" $(ls "$rtl_folder"/*.sv | grep -v '/simrx_pkg.sv$'))
 models=("$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for file in "${rtl[@]}" "${models[@]}" tests/netlist/four_state_tb.sv; do
+for file in "${rtl[@]}" "${models[@]}" tests/netlist/four_state_tb.sv tests/netlist/simrx_top_dut.svh; do
   if [[ ! -f $file ]]; then
     echo "$tool: FAIL: $file is missing"
     exit 1
@@ -29,7 +29,7 @@ python3 tests/netlist/cell_models.py "$folder/cells.sv" || {
 
 # Compile with the assertions parsed but not elaborated
 echo "$tool: compiling ${#rtl[@]} RTL files with iverilog $(iverilog -V 2>&1 | head -1 | cut -d' ' -f4)"
-iverilog -g2012 -gno-assertions -DFUNCTIONAL -s four_state_tb -o "$folder/sim.vvp" \
+iverilog -g2012 -gno-assertions -DFUNCTIONAL -Itests/netlist -s four_state_tb -o "$folder/sim.vvp" \
   "$folder/cells.sv" "${models[@]}" "${rtl[@]}" tests/netlist/four_state_tb.sv >"$folder/compile.log" 2>&1
 result=$?
 if [[ $result -ne 0 ]]; then

@@ -15,6 +15,7 @@ if [[ ! -f $chain_list ]]; then
   echo "$tool: FAIL: chain list $chain_list is missing"
   exit 1
 fi
+require_files "bench include" tests/netlist/simrx_top_dut.svh
 rm -rf "$folder"
 mkdir -p "$folder"
 prepare_netlist "$netlist_source" "$folder"

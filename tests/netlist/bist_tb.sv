@@ -14,39 +14,11 @@ module bist_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic bist_en = 1'b0;
-  wire  [3:0] scan_out;
-  wire  [4:0] gain;
-  wire  [3:0] soft_out;
-  wire        out_clk;
-  wire        soft_valid;
-  wire        rx_lock;
-  wire        ring_dout;
-  wire        bist_done;
-  wire        bist_fail;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = 4'h0;
 
-  simrx_top dut (
-    .adc_clk    (adc_clk),
-    .adc_ovr    (1'b0),
-    .adc_data   (10'd512),
-    .ring_clk   (ring_clk),
-    .ring_frame (1'b0),
-    .ring_din   (1'b0),
-    .scan_in    (4'h0),
-    .scan_en    (1'b0),
-    .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .bist_en    (bist_en),
-    .test_mode  (1'b0),
-    .gain       (gain),
-    .out_clk    (out_clk),
-    .soft_valid (soft_valid),
-    .\soft      (soft_out),
-    .rx_lock    (rx_lock),
-    .ring_dout  (ring_dout),
-    .scan_out   (scan_out),
-    .bist_done  (bist_done),
-    .bist_fail  (bist_fail)
-  );
+  `include "simrx_top_dut.svh"
 
   // run every clock at its own rate
   always #(CORE_PERIOD_NS / 2) core_clk = !core_clk;
