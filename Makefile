@@ -120,6 +120,20 @@ $(VIEWS)/simrx_top_%.lib: $(FINISH) flow/views_corner.tcl $(SDC) $(BACKEND)
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(OPENROAD) -no_init -exit -log $(VIEWS)/views_$*.log flow/views_corner.tcl
 
+# Hand-off views read back into a one-instance top, after make views
+.PHONY: check-views check-views-bad
+check-views:
+	CHECK_OUT=build/checks/views $(OPENROAD) -no_init -exit scripts/check_views.tcl
+
+# The view check on an abstract without the rst_n pin, where it must fail on that pin alone
+VIEWS_BAD := build/checks/views_bad
+check-views-bad:
+	mkdir -p $(VIEWS_BAD)
+	awk '/^  PIN rst_n$$/,/^  END rst_n$$/ {next} {print}' $(VIEWS)/simrx_top.lef >$(VIEWS_BAD)/simrx_top.lef
+	! CHECK_LEF=$(VIEWS_BAD)/simrx_top.lef CHECK_OUT=$(VIEWS_BAD) $(OPENROAD) -no_init -exit scripts/check_views.tcl \
+	  | tee $(VIEWS_BAD)/check_views.log
+	grep -q '^FAIL views: 5 pin differences' $(VIEWS_BAD)/check_views.log
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
@@ -156,9 +170,9 @@ CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics
 BIST_ACTIVITY ?= build/netsim/activity_bist/bist.activity
 POWER_ODB ?= $(FLOW_BUILD)/finish/finish.odb
 PHYSCHK ?= build/physchk
-OWN_CHECKS := scan-sim bist-sim four-state check-pinout check-utilization check-clock-trunks check-clock-slew \
-  check-tm2-spacing check-static-ir check-supply-em check-loop-latency
-.PHONY: own-checks bist-activity density-map $(OWN_CHECKS)
+OWN_CHECKS := scan-sim bist-sim four-state check-pinout check-utilization check-clock-trunks check-routing-layers \
+  check-clock-slew check-tm2-spacing check-static-ir check-supply-em check-loop-latency
+.PHONY: own-checks bist-activity density-map check-routing-layers-bad $(OWN_CHECKS)
 
 own-checks:
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -173,8 +187,16 @@ bist-sim:
 four-state:
 	scripts/four_state_sim.sh build/netsim/four_state
 
-check-pinout check-utilization check-clock-trunks:
+check-pinout check-utilization check-clock-trunks check-routing-layers:
 	CHECK_DB=$(FINAL_ODB) $(OPENROAD) -no_init -exit scripts/$(subst -,_,$@).tcl
+
+# The layer check on a copy with one signal wire on TopMetal1, where it must fail on that wire alone
+LAYERS_BAD := build/checks/routing_layers_bad
+check-routing-layers-bad:
+	mkdir -p $(dir $(LAYERS_BAD))
+	CHECK_DB=$(FINAL_ODB) CHECK_OUT=$(LAYERS_BAD).odb $(OPENROAD) -no_init -exit scripts/tests/wire_on_top_metal.tcl
+	! CHECK_DB=$(LAYERS_BAD).odb $(OPENROAD) -no_init -exit scripts/check_routing_layers.tcl | tee $(LAYERS_BAD).log
+	grep -q '^FAIL routing_layers: 1 segments or vias outside Metal1 to Metal5, 0 nets not read' $(LAYERS_BAD).log
 
 check-clock-slew:
 	CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl
@@ -207,8 +229,8 @@ density-map:
 check-loop-latency:
 	CHECK_OUT=$(PHYSCHK)/latency $(PYTHON) scripts/check_loop_latency.py
 
-# Whole sign-off from a clean checkout: the flow to GDS, the command, then the own checks
+# Whole sign-off from a clean checkout: the flow to GDS and the views, the command, then the own checks and the view check
 .PHONY: signoff
-signoff: $(FINISH)
+signoff: $(FINISH) views
 	status=0; signoff run signoff/simrx.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) own-checks || status=1; $(MAKE) check-views || status=1; exit $$status

@@ -18,7 +18,7 @@ sign-off run's outputs.
      - Default
      - Used by
    * - ``CHECK_DB``
-     - ``build/flow/final/simrx_final.odb``
+     - ``build/flow/eco/eco.odb``
      - every layout script
    * - ``CHECK_SPEF``
      - ``build/signoff/simrx/parasitics`` (one ``CORNER.spef`` each)
@@ -126,7 +126,9 @@ buffer, and the first-level trunk nets, from the trunk buffer through each chain
 including the net where the tree first branches. It decodes every routed path of those nets. A segment
 takes the width of its path's rule, or the net's non-default rule on the layer that a via leads to,
 and every segment longer than 1 um must be at least twice the minimum width of its layer. Shorter
-segments are via landings and pin access. A trunk net without a routed wire fails. The figure
+segments are via landings. A narrow segment that a ruled segment of the same net covers on the same
+layer, as the flow lays over the router's pin-access tapers, counts as wide. A trunk net without a
+routed wire fails. The figure
 ``clock_trunk_width_ratio`` is the narrowest segment over its layer's minimum width.
 
 Clock tree slew
@@ -192,3 +194,128 @@ reported separately. A run whose bench does not pass also fails the check.
      - worst first-interpolant latency over all runs
    * - ``loop_latency_second_cycles``
      - worst second-interpolant latency
+
+Routing layers
+--------------
+
+The specification routes signals on Metal1 to Metal5. ``make check-routing-layers`` runs
+scripts/check_routing_layers.tcl on the final routed database (``CHECK_DB``, by default
+build/flow/eco/eco.odb) and decodes the routed wire and any special wire of every signal and clock
+net into segments, patches and vias. Each of them must lie on Metal1 to Metal5, and a via counts on
+both of its layers. The supply nets are left to the power grid checks.
+
+The pad cells' and bond pads' own pins are not wires and are set aside. Each of the 43 port nets joins
+a pad cell's pad pin to its bond pad through their overlapping pins and has no wire, and its port pin
+is a 70 um square on TopMetal2 over the bond pad. The check counts these nets and their port pins by
+layer. Nets with a single pin and no wire (tie cells without a load) are named and set aside as well.
+Any other net without a wire, or a wire that cannot be decoded, fails the check, as does every shape
+outside Metal1 to Metal5, of which the first 20 are listed.
+
+.. list-table:: Routing layers of the final database of a clean build
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - Layer
+     - Segments and patches
+     - Via landings
+   * - Metal1
+     - 0
+     - 270,182
+   * - Metal2
+     - 411,885
+     - 522,555
+   * - Metal3
+     - 198,345
+     - 290,541
+   * - Metal4
+     - 29,976
+     - 48,749
+   * - Metal5
+     - 7,526
+     - 10,581
+
+On that database the check reads 82,096 routed nets with 571,304 vias, sets aside the 43 port nets
+with their 43 port pins on TopMetal2 and four single-pin tie nets, and passes with
+``pass routing_layers: every wire and via of 82096 signal and clock nets lies on Metal1 to Metal5``.
+
+``make check-routing-layers-bad`` shows the check failing. scripts/tests/wire_on_top_metal.tcl writes
+a copy of the database to build/checks/routing_layers_bad.odb in which the first path of one signal
+net (net4, a Metal2 run of 0.55 um) lies on TopMetal1, and the check must then fail on that shape
+alone::
+
+  net4: wire on TopMetal1 from (794.400, 1322.580) to (794.400, 1323.130)
+  FAIL routing_layers: 1 segments or vias outside Metal1 to Metal5, 0 nets not read
+
+scripts/check_floorplan.tcl reads the routed wires through the same procedure
+(scripts/lib/routed_layers.tcl), so its layer test also holds on a routed database.
+
+Hand-off views
+--------------
+
+``make check-views`` reads the views of ``make views`` back as a chip integrator would and is not one
+of the own checks, because it needs those views. scripts/check_views.tcl reads the kit's technology
+and cell LEF with the abstract build/flow/views/simrx_top.lef, the timing model
+simrx_top_CORNER.lib of each corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C) beside the
+kit's standard cells of that corner, and the ports of simrx_top.v and simrx_top_pg.v. A missing or
+unreadable file fails the check.
+
+The pins must agree by name in the abstract, the three models and the netlist with supplies, and the
+signal pins by direction as well. The script then writes a top simrx_chip with one instance of
+simrx_top and its ports under build/checks/views/, links it and applies the port budgets of
+simrx_top_func.sdc, the mode in which the models were written. That SDC is changed in two ways and
+written out as simrx_chip_func.sdc:
+
+* core_div4 and out_clk are defined on the block's pins. core_div4 is the core_clk pin divided by
+  four, to which the model refers the forwarded outputs, and out_clk is core_div4 at the out_clk pin
+  without latency, since the model has no arc to out_clk. The forwarded outputs are therefore timed
+  against an ideal out_clk. Their setup slack is pessimistic and their hold slack optimistic by
+  out_clk's own delay, which the sign-off timing includes.
+* A false path from core_clk to out_clk is added, because the core_clk pin carries both clocks and
+  only core_div4 launches the forwarded outputs inside the block.
+
+Every port must then have a clock or a budget, and every endpoint must be timed. The model has no
+arc at out_clk, nor at bist_en, scan_en, test_mode and scan_out[3:0], which the functional mode holds
+constant. The script names these pins and lets the scan_out endpoints pass untimed. It prints
+the worst setup and hold slack of each clock at each corner and writes the paths to
+build/checks/views/timing_CORNER.rpt. Slack is reported but not judged, since sign-off times the
+block itself.
+
+.. list-table:: Worst slack in ns on the views of a clean build
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Corner
+     - Setup adc_clk
+     - Setup core_clk
+     - Setup out_clk
+     - Setup ring_clk
+     - Hold core_clk
+     - Hold ring_clk
+   * - slow_1p08V_125C
+     - 1.557
+     - 3.239
+     - 1.361
+     - 17.015
+     - 0.919
+     - 2.595
+   * - typ_1p20V_25C
+     - 3.167
+     - 4.036
+     - 6.738
+     - 20.553
+     - 0.499
+     - 1.552
+   * - fast_1p32V_m40C
+     - 4.053
+     - 4.433
+     - 9.553
+     - 22.479
+     - 0.267
+     - 1.008
+
+A passing run ends with ``pass views: the abstract, 3 models and the netlists agree on 47 pins, and
+every port of the block is constrained in func``. ``make check-views-bad`` removes the rst_n pin
+from a copy of the abstract, and the check must fail on it::
+
+  slow_1p08V_125C model has rst_n, which the abstract lacks
+  FAIL views: 5 pin differences between the abstract, the models and the netlists
