@@ -569,6 +569,7 @@ module loop_engine
       .clk                     (clk),
       .rst_n                   (rst_n),
       .scan_en                 (scan_en),
+      .clear                   (!active[k]),
       .sample_load             (accept[k]),
       .sample_i                (in_i[k]),
       .sample_q                (in_q[k]),

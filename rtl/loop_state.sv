@@ -4,6 +4,7 @@ module loop_state (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               clear,
   input  logic               sample_load,
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
@@ -33,20 +34,34 @@ module loop_state (
   output logic signed [9:0]  mid_i
 );
 
+  logic sample_enable;
+  logic timing_enable;
+  logic strobe_enable;
+  logic mid_enable;
   logic sample_clk;
   logic timing_clk;
   logic strobe_clk;
   logic mid_clk;
 
-  // gate each row by its own load
-  clock_gate u_sample_gate (.clk(clk), .enable(sample_load), .scan_en(scan_en), .gated_clk(sample_clk));
-  clock_gate u_timing_gate (.clk(clk), .enable(timing_load), .scan_en(scan_en), .gated_clk(timing_clk));
-  clock_gate u_strobe_gate (.clk(clk), .enable(strobe_load), .scan_en(scan_en), .gated_clk(strobe_clk));
-  clock_gate u_mid_gate (.clk(clk), .enable(mid_load), .scan_en(scan_en), .gated_clk(mid_clk));
+  // gate each row by its own load, and clock every row while it is cleared
+  assign sample_enable = sample_load || clear;
+  assign timing_enable = timing_load || clear;
+  assign strobe_enable = strobe_load || clear;
+  assign mid_enable = mid_load || clear;
+
+  clock_gate u_sample_gate (.clk(clk), .enable(sample_enable), .scan_en(scan_en), .gated_clk(sample_clk));
+  clock_gate u_timing_gate (.clk(clk), .enable(timing_enable), .scan_en(scan_en), .gated_clk(timing_clk));
+  clock_gate u_strobe_gate (.clk(clk), .enable(strobe_enable), .scan_en(scan_en), .gated_clk(strobe_clk));
+  clock_gate u_mid_gate (.clk(clk), .enable(mid_enable), .scan_en(scan_en), .gated_clk(mid_clk));
 
   // shift the sample pair
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
+      previous_i <= '0;
+      previous_q <= '0;
+      current_i <= '0;
+      current_q <= '0;
+    end else if (clear) begin
       previous_i <= '0;
       previous_q <= '0;
       current_i <= '0;
@@ -64,6 +79,9 @@ module loop_state (
     if (!rst_n) begin
       mu <= '0;
       strobe_next <= 1'b1;
+    end else if (clear) begin
+      mu <= '0;
+      strobe_next <= 1'b1;
     end else begin
       mu <= next_mu;
       strobe_next <= next_strobe;
@@ -73,6 +91,13 @@ module loop_state (
   // strobe row
   always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
+      timing_integrator <= '0;
+      carrier_integrator <= '0;
+      amplitude <= 17'd8192;
+      deviation <= 14'd8192;
+      lock_metric <= '0;
+      strobe_i <= '0;
+    end else if (clear) begin
       timing_integrator <= '0;
       carrier_integrator <= '0;
       amplitude <= 17'd8192;
@@ -92,6 +117,8 @@ module loop_state (
   // midpoint row
   always_ff @(posedge mid_clk or negedge rst_n) begin
     if (!rst_n) begin
+      mid_i <= '0;
+    end else if (clear) begin
       mid_i <= '0;
     end else begin
       mid_i <= next_normalized;

@@ -693,10 +693,9 @@ module simrx_tb;
            255 : (16384 + deviation * deviation / 2) / (deviation * deviation);
   endfunction
 
-  // Accept a weight up to two table entries beyond the range that the model passed through.
-  // The chip's deviation estimate starts from its own phases, and in a fade it differs from
-  // the model's by up to two entries.
-  localparam int WEIGHT_ENTRY_TOLERANCE = 2;
+  // Accept a weight one table entry beyond the range that the model passed through.
+  // The front ends start on idle samples before the stream, so the chip's deviation sees other noise.
+  localparam int WEIGHT_ENTRY_TOLERANCE = 1;
 
   task automatic check_weight(input string what, input int k, input int weight);
     int low;
