@@ -282,6 +282,11 @@ interpolant at strobes, starting from 256 after reset and never taken below 16. 
 from a 64-entry mantissa table, round(65536 / (129 + 2 j)), after leading-one normalization. Because
 both detectors see unit amplitude, a fade moves neither loop's bandwidth.
 
+Every average (shift 5) in the engine keeps a sum S of 32 times its value. At each strobe S becomes
+S - (S >>> 5) + x for the new input x, and the average is S >>> 5, rounded toward minus infinity. An
+average that starts at 256 therefore starts with S = 8192. Note that this differs from updating the
+average itself by (x - average) >>> 5, which settles about 16 lower on a noisy input.
+
 The Costas detector gives ec = sign(In) Qn at strobes. The carrier loop adds the phase step ec <<
 carrier_kp to the NCO once and adds ec >>> carrier_ki, with 8 fraction bits kept, to the frequency
 correction, which the NCO applies on each accepted sample. The Gardner detector gives P = In_mid
