@@ -588,17 +588,30 @@ proc repair_late_drivers {margin buffer_slew gate_slew} {
   puts "slow drivers on paths under $margin ns: [dict size $drivers], [strengthen_drivers $drivers]"
 }
 
-# Size the signal buffers that a repair added since a record of cell places, by the spread of their loads
-# On extracted wires repair_design times a new net by wire-load model (EST-0027) and picks the smallest buffer, which
-# then drives a long wire once routed (a sg13g2_buf_1 took 1.4 ns into 292 fF in a trial).
+# Size the signal buffers on the nets that a repair changed since a record of cell places, by the spread of loads
+# On extracted wires repair_design times a changed net by wire-load model (EST-0027). It picks the smallest buffer
+# for a new net, and it leaves the old driver of a net that it splits on whatever loads stay behind, which may be
+# far away. Once routed, such a buffer drives a long wire (a sg13g2_buf_1 took 1.4 ns into 292 fF in one trial and
+# 1.5 ns into 301 fF in another). Both the new buffers and the drivers of the nets they join are sized here.
 set new_buffer_sizes {500 sg13g2_buf_8 150 sg13g2_buf_4}
 proc size_new_buffers {before} {
-  set resized 0
+  set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set resized 0
+  foreach net [dict values $nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[dict exists $before [$inst getName]] || $master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
-    set net [output_net $inst]
-    if {[$net getSigType] ne "SIGNAL"} continue
+    if {$master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -618,7 +631,7 @@ proc size_new_buffers {before} {
       }
     }
   }
-  puts "sized $resized new buffers by the spread of their loads"
+  puts "sized $resized buffers on [dict size $nets] changed nets by the spread of their loads"
 }
 
 # Record every cell's master and place, to find what a repair touches
