@@ -173,7 +173,6 @@ module combiner #(
   // copy the search inputs
   logic [31:0] search_window;
   logic [62:0] search_bits;
-  logic [8:0]  search_base;
   logic [63:0] search_history;
   logic [63:0] reference_history;
 
@@ -182,7 +181,6 @@ module combiner #(
   assign reference_history = history[reference];
   assign search_window = search_history[47:16];
   assign search_bits = reference_history[62:0] ^ {63{inverted[reference]}};
-  assign search_base = count[reference] - count[search_pick];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,19 +193,20 @@ module combiner #(
   end
 
   combiner_align u_align (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (search_start),
-    .abort     (search_abort),
-    .window    (search_window),
-    .reference (search_bits),
-    .base      (search_base),
-    .busy      (search_busy),
-    .finishing (search_finishing),
-    .done      (search_done),
-    .accept    (search_accept),
-    .negative  (search_negative),
-    .delta     (search_delta)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (search_start),
+    .abort           (search_abort),
+    .window          (search_window),
+    .reference       (search_bits),
+    .reference_count (count[reference]),
+    .window_count    (count[search_pick]),
+    .busy            (search_busy),
+    .finishing       (search_finishing),
+    .done            (search_done),
+    .accept          (search_accept),
+    .negative        (search_negative),
+    .delta           (search_delta)
   );
 
   // release engine

@@ -7,7 +7,8 @@ module combiner_align (
   input  logic        abort,
   input  logic [31:0] window,
   input  logic [62:0] reference,
-  input  logic [8:0]  base,
+  input  logic [8:0]  reference_count,
+  input  logic [8:0]  window_count,
   output logic        busy,
   output logic        finishing,
   output logic        done,
@@ -22,6 +23,8 @@ module combiner_align (
   logic [5:0]  step;
   logic [31:0] window_q;
   logic [62:0] reference_q;
+  logic [8:0]  reference_count_q;
+  logic [8:0]  window_count_q;
   logic [8:0]  base_q;
 
   logic        count_valid;
@@ -65,7 +68,8 @@ module combiner_align (
       step <= '0;
       window_q <= '0;
       reference_q <= '0;
-      base_q <= '0;
+      reference_count_q <= '0;
+      window_count_q <= '0;
     end else if (abort) begin
       busy <= 1'b0;
       step <= '0;
@@ -74,7 +78,8 @@ module combiner_align (
       step <= '0;
       window_q <= window;
       reference_q <= reference;
-      base_q <= base;
+      reference_count_q <= reference_count;
+      window_count_q <= window_count;
     end else if (busy) begin
       reference_q <= {1'b0, reference_q[62:1]};
       if (step == LAST_STEP) begin
@@ -83,6 +88,16 @@ module combiner_align (
       end else begin
         step <= step + 6'd1;
       end
+    end
+  end
+
+  // Subtract the two symbol counts taken at the start one cycle later, off the start path, which was the
+  // longest of the chip. The difference is read only in the last step.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else begin
+      base_q <= reference_count_q - window_count_q;
     end
   end
 

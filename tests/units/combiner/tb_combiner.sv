@@ -55,7 +55,7 @@ module tb_combiner;
   logic [15:0]         released_count;
   logic [8:0]          release_tag;
 
-  combiner dut (.*, .bist_active(1'b0));
+  combiner dut (.*, .bist_en_sync(1'b0));
 
   for (genvar k = 0; k < N; k++) begin : g_align
     sram_256x32 u_align (
