@@ -1193,6 +1193,39 @@ module simrx_tb;
     endcase
   endfunction
 
+  // Switch the AGC off with one manual gain, then on again in a write that carries another.
+  // The AGC must start from the gain in use and move it by single steps from there.
+  localparam logic [4:0] MANUAL_GAIN = 5'd20;
+  localparam logic [4:0] OTHER_GAIN = 5'd5;
+  localparam int RESUME_EDGES = 400;
+
+  task automatic check_agc_resume();
+    logic [31:0] manual;
+    logic [4:0] held;
+    int steps_before;
+
+    note("ring: AGC resumes from the manual gain");
+    manual = control_value & ~32'h1F01_0000;
+    write_control(manual | {3'd0, MANUAL_GAIN, 24'd0});
+    ring.idle(40);
+    if (gain !== MANUAL_GAIN)
+      fail($sformatf("ring: gain %0d with the AGC off and manual gain %0d", gain, MANUAL_GAIN));
+
+    steps_before = monitor.gain_steps;
+    write_control(manual | {3'd0, OTHER_GAIN, 24'd0} | 32'h0001_0000);
+    ring.idle(RESUME_EDGES);
+    held = MANUAL_GAIN;
+    for (int j = steps_before; j < monitor.gain_steps && j < 4096; j++) begin
+      if (monitor.gain_step_value[j] !== held + 5'd1 && monitor.gain_step_value[j] !== held - 5'd1)
+        fail($sformatf("ring: gain went from %0d to %0d after the AGC was switched on again",
+                       held, monitor.gain_step_value[j]));
+      held = monitor.gain_step_value[j];
+    end
+    note($sformatf("ring: %0d gain steps from %0d to %0d in %0d ring edges after the AGC was switched on again",
+                   monitor.gain_steps - steps_before, MANUAL_GAIN, gain, RESUME_EDGES));
+    write_control(CONTROL_RESET);
+  endtask
+
   // Register ring: defaults, read-back, read-only registers, reset reads, bad frames, fade log
   task automatic run_ring();
     logic [31:0] value;
@@ -1248,6 +1281,8 @@ module simrx_tb;
       ring.write(address, reset_value(address));
       ring.expect_read(address, reset_value(address), "restored");
     end
+
+    check_agc_resume();
 
     // Write ones to every read-only address and to some unlisted ones
     note("ring: writes to read-only and unlisted addresses");
