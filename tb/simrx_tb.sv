@@ -151,6 +151,22 @@ module simrx_tb;
   bit         weight_given [8];
   bit         weight_check;
 
+  // Decimation periods in which several subcarriers need a second interpolant, and the
+  // decisions whose weighted sum reaches 2^17, both from the model
+  localparam int MAX_LISTED = 64;
+  int         shared_periods;
+  int         shared_sample [MAX_LISTED];
+  logic [7:0] shared_mask [MAX_LISTED];
+  int         wide_sums;
+  int         wide_index [MAX_LISTED];
+  int         wide_total [MAX_LISTED];
+
+  // Alignment of the last check_bits: chip decision start matches line offset of bits.hex
+  int         match_start;
+  int         match_offset;
+  int         match_polarity;
+  bit         match_found;
+
   // Register state that the bench keeps in step with the chip
   logic [31:0] control_value;
   logic [23:0] freq_value [N];
@@ -394,6 +410,8 @@ module simrx_tb;
     weight_to = -1;
     for (int k = 0; k < 8; k++)
       weight_given[k] = 1'b0;
+    shared_periods = 0;
+    wide_sums = 0;
     fd = $fopen({folder, "/run.txt"}, "r");
     if (fd == 0) begin
       fail({"cannot open ", folder, "/run.txt"});
@@ -442,6 +460,17 @@ module simrx_tb;
         weight_low[address & 7] = sample;
         weight_high[address & 7] = value;
         weight_given[address & 7] = 1'b1;
+      end
+      else if (key == "shared_second_period" && $sscanf(line, "%s %d %h", key, sample, value) == 3 &&
+               shared_periods < MAX_LISTED) begin
+        shared_sample[shared_periods] = sample;
+        shared_mask[shared_periods] = value[7:0];
+        shared_periods = shared_periods + 1;
+      end
+      else if (key == "wide_sum" && $sscanf(line, "%s %d %d", key, sample, value) == 3 && wide_sums < MAX_LISTED) begin
+        wide_index[wide_sums] = sample;
+        wide_total[wide_sums] = value;
+        wide_sums = wide_sums + 1;
       end
       else if (key == "allowed_errors" && $sscanf(line, "%s %d", key, value) == 2)
         allowed_errors = value;
@@ -583,6 +612,7 @@ module simrx_tb;
     string sense;
 
     checked = 0;
+    match_found = 1'b0;
     first = monitor.first_since(from);
     last = monitor.first_since(to_time);
     found = 1'b0;
@@ -602,6 +632,10 @@ module simrx_tb;
                      what, MATCH_WINDOW, last - first, from / 1000.0));
       return;
     end
+    match_found = 1'b1;
+    match_start = start;
+    match_offset = offset;
+    match_polarity = polarity;
 
     bit_errors = 0;
     soft_outliers = 0;
@@ -874,6 +908,104 @@ module simrx_tb;
     note($sformatf("ppm: inverted mask %02h", inverted));
     if (inverted == 8'd0 || inverted == enable_mask)
       fail($sformatf("ppm: inverted mask %02h, so no two groups were combined in opposite phases", inverted));
+    run_ppm_fast();
+  endtask
+
+  // Check that the case holds what the fast run is for
+  task automatic check_fast_case();
+    int sharing;
+
+    sharing = 0;
+    for (int i = 0; i < shared_periods; i++)
+      if ($countones(shared_mask[i]) >= 3 && shared_sample[i] >= lock_index)
+        sharing = sharing + 1;
+    note($sformatf("ppm_fast: %0d decimation periods after lock with three or more second interpolants, %0d weighted sums from 2^17",
+                   sharing, wide_sums));
+    if (sharing == 0)
+      fail("ppm_fast: run.txt gives no decimation period after lock in which three subcarriers need a second interpolant");
+    if (wide_sums == 0)
+      fail("ppm_fast: run.txt gives no decision whose weighted sum reaches 2^17");
+  endtask
+
+  // The quotient is limited to 7 or -8, and these sums lie far enough beyond the limit that
+  // the chip's small differences from the model can't move it. Compare them exactly.
+  task automatic check_wide_sums(input string what);
+    int j;
+    int model;
+    int chip;
+
+    if (!match_found)
+      return;
+    for (int i = 0; i < wide_sums; i++) begin
+      j = wide_index[i] - match_offset + match_start;
+      if (j < match_start || j >= monitor.decisions) begin
+        fail($sformatf("%s: no chip decision for model decision %0d", what, wide_index[i]));
+        continue;
+      end
+      model = soft_value(expected[wide_index[i]]);
+      chip = soft_value(monitor.soft_log[j]);
+      if (match_polarity != 0)
+        chip = (chip == -8) ? 7 : -chip;
+      note($sformatf("%s: model decision %0d from a weighted sum of %0d is %0d, chip decision %0d is %0d",
+                     what, wide_index[i], wide_total[i], model, j, chip));
+      if (chip != model)
+        fail($sformatf("%s: decision %0d is %0d, the model's sum of %0d gives %0d", what, j, chip, wide_total[i], model));
+    end
+  endtask
+
+  // Transmitter 1000 ppm fast, with every subcarrier at one place against its decimation
+  // phase. A lost second interpolant moves a subcarrier's strobes onto midpoints, and its next
+  // search then clears its alignment, so STATUS is polled from lock to the end.
+  localparam int POLL_SAMPLES = 2000;
+
+  task automatic run_ppm_fast();
+    realtime lock_time;
+    realtime end_time;
+    logic [31:0] status;
+    int middle;
+    int next_period;
+    int polls;
+    int checked;
+    bit weights_read;
+
+    start_case("ppm_fast");
+    check_fast_case();
+    wait_sample(lock_index);
+    lock_time = $realtime;
+    wait_all_locked("ppm_fast", enable_mask);
+
+    // Poll the lock and alignment masks, and read the weights once in the model's window
+    middle = (lock_index + adc.sample_count) / 2;
+    next_period = 0;
+    polls = 0;
+    weights_read = 1'b0;
+    while (!adc.finished()) begin
+      ring.read(ADDR_STATUS, status);
+      polls = polls + 1;
+      if (status[3] !== 1'b1 || status[15:8] !== enable_mask || status[23:16] !== enable_mask)
+        fail($sformatf("ppm_fast: STATUS %08h at sample %0d, a subcarrier lost its lock or alignment",
+                       status, adc.sample_index));
+      while (next_period < shared_periods && shared_sample[next_period] <= adc.sample_index) begin
+        note($sformatf("ppm_fast: passed the decimation period at sample %0d, where subcarriers %02h need second interpolants",
+                       shared_sample[next_period], shared_mask[next_period]));
+        next_period = next_period + 1;
+      end
+      if (!weights_read && adc.sample_index + POLL_SAMPLES >= middle) begin
+        wait_sample(middle);
+        weight_check = 1'b1;
+        check_locked("ppm_fast", enable_mask, 1'b1);
+        weight_check = 1'b0;
+        weights_read = 1'b1;
+      end else begin
+        wait_sample(adc.sample_index + POLL_SAMPLES);
+      end
+    end
+    end_time = $realtime;
+    note($sformatf("ppm_fast: %0d STATUS reads from lock to the end", polls));
+
+    check_bits("ppm_fast", lock_time, end_time, allowed_errors, 1'b1, checked);
+    check_wide_sums("ppm_fast");
+    check_gain_steps("ppm_fast", 0, WINDOW_STEP_TOLERANCE);
   endtask
 
   // Start a CONTROL write this many samples before the model applies it, because a frame and
@@ -1582,7 +1714,7 @@ module simrx_tb;
       test = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = "";
-    limit = 3.0e6;
+    limit = 4.0e6;
     #(limit);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test, limit / 1000.0));
     finish_test();

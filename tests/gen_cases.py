@@ -11,7 +11,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import simrx_model, stimulus  # noqa: E402
+from model import combiner as combiner_module, simrx_model, stimulus  # noqa: E402
 from model.capture import AMPLIFIER_GAIN, signed_sample  # noqa: E402
 from model.combiner import Combiner  # noqa: E402
 from model.front_end import FrontEnd  # noqa: E402
@@ -108,6 +108,48 @@ def case_ppm(rng, base=None):
                 writes=[], fading=['scintillation_db 0.5', 'opposite_carriers 0 4'], noise=8.0)
 
 
+FAST_PPM = 1000.0
+FAST_STEP_SYMBOL = 1060
+FAST_STEP_GAIN = 4.0
+
+
+def case_ppm_fast(rng):
+    samples = 150000
+    ppm = FAST_PPM
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, ppm))
+
+    # Give every subcarrier the same place against its own decimation phase, so that their
+    # timing positions cross together and several second interpolants share a decimation
+    # period. The delays also put one transmitted symbol at the same time on all of them.
+    delays = [k for k in range(N)]
+
+    # Hold each bit for 20 to 30 symbols ahead of the step. Few transitions let the deviation
+    # settle below 8 and every weight reach 255, while each window of an alignment search
+    # still holds a transition. The step then lands inside one run of equal bits.
+    symbol = FAST_STEP_SYMBOL - 170
+    value = bits[symbol]
+    while symbol < FAST_STEP_SYMBOL - 20:
+        length = int(rng.integers(20, 31))
+        bits[symbol:min(symbol + length, FAST_STEP_SYMBOL - 20)] = value
+        value ^= 1
+        symbol += length
+    bits[FAST_STEP_SYMBOL - 20:FAST_STEP_SYMBOL + 10] = value
+
+    # Step the intensity 0.3 symbol ahead of a symbol centre, so that the strobe of that
+    # symbol saturates on every subcarrier while the weights still come from the settled
+    # deviation. The weighted sum then passes 2^17.
+    rate = stimulus.SYMBOL_RATE * (1 + ppm * 1e-6)
+    step_index = int(round((FAST_STEP_SYMBOL - 0.3 - stimulus.PREROLL) / rate * stimulus.SAMPLE_RATE))
+    step = np.where(np.arange(samples) >= step_index, FAST_STEP_GAIN, 1.0)
+    lanes = lanes_for([16] * N, delays, [700, -1200, 1500, -400, 1000, -800, 300, -1300],
+                      rng.uniform(0, 2 * math.pi, N))
+    signal = stimulus.synthesize(samples, bits, lanes, ppm=ppm, step=step, noise_codes=0.5, rng=rng)
+    fading = ['sparse_bits runs of 20 to 30 symbols from symbol %d' % (FAST_STEP_SYMBOL - 170),
+              'intensity_step %g at %d' % (FAST_STEP_GAIN, step_index)]
+    return dict(signal=signal, bits=bits, lanes=lanes, ppm=ppm, config=simrx_model.Config(),
+                writes=[], fading=fading, noise=0.5, step_index=step_index)
+
+
 def case_agc_steady(rng):
     samples = 100000
     # Size the sine for 80 percent of full scale at gain 15, one attack below the reset gain
@@ -173,6 +215,7 @@ CASE_BUILDERS = {
     'agc_steady': (case_agc_steady, 14),
     'agc_surge': (case_agc_surge, 15),
     'relock': (case_relock, 16),
+    'ppm_fast': (case_ppm_fast, 17),
 }
 
 
@@ -272,6 +315,32 @@ def weight_lines(result, mask, start):
     return lines
 
 
+def shared_period_lines(result, locked):
+    """Decimation periods after lock in which three or more subcarriers need a second interpolant."""
+    if locked is None:
+        return []
+    periods = {}
+    for k, st in enumerate(result.engine.state):
+        for n in st.second_entries:
+            if n >= locked:
+                periods.setdefault((n - k) // 25, 0)
+                periods[(n - k) // 25] |= 1 << k
+    return ['shared_second_period %d %02x' % (25 * p, mask) for p, mask in sorted(periods.items())
+            if bin(mask).count('1') >= 3]
+
+
+# The combiner's sum of weight x soft has 19 bits, and a magnitude from 2^17 up uses its top bit
+WIDE_SUM = 1 << 17
+
+
+def wide_sum_lines(sums):
+    """Decisions whose weighted sum reaches 2^17, by line of expected.hex."""
+    if sums is None:
+        return []
+    return ['wide_sum %d %d %d' % (i, total, weights) for i, (total, weights) in enumerate(sums)
+            if abs(total) >= WIDE_SUM]
+
+
 def write_hex(path, values, digits):
     with open(path, 'w') as handle:
         handle.write('// %s\n' % HEADER)
@@ -287,10 +356,24 @@ def generate(name, verbose=True):
     config = case['config']
     if verbose:
         print('%s: %d samples, running the model' % (name, len(case['signal'])), flush=True)
-    if 'outage' in case:
-        result = run_with_outage(case['signal'], config, case['outage'])
-    else:
-        result = simrx_model.run(case['signal'], config)
+
+    # Record the weighted sums that the combiner divides, since the model keeps only quotients
+    sums = []
+    divide = combiner_module.soft_decision
+
+    def recording_divide(total, weights):
+        sums.append((total, weights))
+        return divide(total, weights)
+
+    combiner_module.soft_decision = recording_divide
+    try:
+        if 'outage' in case:
+            result = run_with_outage(case['signal'], config, case['outage'])
+        else:
+            result = simrx_model.run(case['signal'], config)
+    finally:
+        combiner_module.soft_decision = divide
+    case['sums'] = sums if len(sums) == len(result.decisions) else None
     values, sent, first, inverted, errors = expected_stream(result, case['bits'])
     locked = lock_index(result, config.sc_enable)
     return case, result, values, sent, first, inverted, errors, locked
@@ -359,6 +442,8 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
             lines.append('shared_second_entries_%d %s' % (k, ' '.join(str(n) for n in shared)))
         if st.second_entries:
             lines.append('second_entries_%d %s' % (k, ' '.join(str(s) for s in st.second_entries)))
+    lines.extend(shared_period_lines(result, locked))
+    lines.extend(wide_sum_lines(case['sums']))
     for entry in result.events:
         lines.append('event %d %s' % (simrx_model.sample_of_cycle(entry[0]), ' '.join(str(x) for x in entry[1:])))
     for address, data, sample in case['writes']:
