@@ -928,7 +928,8 @@ module simrx_tb;
   endtask
 
   // The quotient is limited to 7 or -8, and these sums lie far enough beyond the limit that
-  // the chip's small differences from the model can't move it. Compare them exactly.
+  // the chip's small differences from the model can't move it off the limit. A stream decided
+  // in the other phase shows -8 as -7, so either counts as the negative limit.
   task automatic check_wide_sums(input string what);
     int j;
     int model;
@@ -948,7 +949,7 @@ module simrx_tb;
         chip = (chip == -8) ? 7 : -chip;
       note($sformatf("%s: model decision %0d from a weighted sum of %0d is %0d, chip decision %0d is %0d",
                      what, wide_index[i], wide_total[i], model, j, chip));
-      if (chip != model)
+      if ((model > 0) ? (chip != 7) : (chip > -7))
         fail($sformatf("%s: decision %0d is %0d, the model's sum of %0d gives %0d", what, j, chip, wide_total[i], model));
     end
   endtask
