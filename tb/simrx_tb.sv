@@ -954,9 +954,9 @@ module simrx_tb;
     end
   endtask
 
-  // Transmitter 1000 ppm fast, with every subcarrier at one place against its decimation
-  // phase. A lost second interpolant moves a subcarrier's strobes onto midpoints, and its next
-  // search then clears its alignment, so STATUS is polled from lock to the end.
+  // Receive a transmitter 1000 ppm fast, with every subcarrier at one place against its
+  // decimation phase. A lost second interpolant moves a subcarrier's strobes onto midpoints,
+  // and a later search then clears an alignment, so STATUS is polled from lock to the end.
   localparam int POLL_SAMPLES = 2000;
 
   task automatic run_ppm_fast();
