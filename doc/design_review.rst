@@ -63,7 +63,7 @@ covers the finding. A finding stays open until that test exists and passes.
        first has written back.
      - Bench run test=ppm, and the assertion that a subcarrier never has two interpolants in the
        pipeline
-     - closed at RTL: the assertion holds in every bench run and the loop-engine unit test issues second interpolants; the 1.5 ms bench runs see only one
+     - closed: the assertion holds in every bench run, and case ppm_fast inside test=ppm makes all five subcarriers need a second interpolant in one decimated period, with lock, alignment and the soft stream checked against the model
    * - R6
      - Dividing the detector outputs once by the amplitude leaves both detector gains proportional
        to it. A 10 dB fade then cuts the timing loop bandwidth about three times.
@@ -136,7 +136,7 @@ covers the finding. A finding stays open until that test exists and passes.
        first.
      - Bench run test=ppm with delays that make second interpolants coincide, and the
        assertion that no pending entry is lost
-     - closed at RTL: the assertion holds and the loop-engine unit test makes three second interpolants coincide; the bench runs see one
+     - closed: the assertion holds in every bench run, and case ppm_fast inside test=ppm makes the second interpolants of all five subcarriers fall in one decimated period without a loss
    * - C4
      - After a subcarrier fades out and relocks, old words in its SRAM still match the release tag
        and are combined.

@@ -1225,7 +1225,10 @@ power.
    * - test=ppm
      - a 100 ppm transmit symbol-rate offset, subcarrier delays of several symbols, two groups of
        subcarriers locked in opposite Costas phases, second interpolants that fall together, the
-       decided bits in order
+       decided bits in order; then case ppm_fast at +1000 ppm, in which all five subcarriers need a
+       second interpolant in one decimated period, with STATUS read every 20 us so that a lost
+       interpolant shows as a dropped lock or alignment, and one weighted sum past 2^17 whose
+       decision must sit at the limit
    * - test=relock
      - three subcarriers, one of which fades out and relocks, then is switched off through
        CONTROL for 320 symbols and realigns by 319 symbols onto words still in its SRAM, with no
