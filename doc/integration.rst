@@ -315,19 +315,21 @@ Scan
 ----
 
 The flops of the chip are stitched into four scan chains, which shift from scan_in[k] to
-scan_out[k] on core_clk. Each chain holds 2,286 flops. Three of the chains end with the registers
-of one other clock each (the ADC, divided or ring clock) behind a lockup latch, and the fourth holds
+scan_out[k] on core_clk. Chain 0 holds 2,290 flops and chains 1 to 3 hold 2,291 each. Three of
+the chains end with the registers of one other clock each (the ADC, divided or ring clock) behind a lockup latch, and the fourth holds
 only core-clock registers. In test mode all of them run on core_clk, so a lockup latch adds no shift
 cycle. The flow writes the chain list at global placement, in place_global/scan_chains.txt under its
 build folder. It gives each chain's flops in shift order with their clocks.
 
-#. Hold rst_n high and bist_en low for the whole test.
+#. Hold rst_n high and bist_en low for the whole test. The timing constraints of scan shift and
+   capture assume rst_n stays high. To reset the chip during a test, stop core_clk first, pulse
+   rst_n, and start core_clk again.
 #. Raise test_mode. Every clock domain now runs on core_clk, every reset synchronizer passes rst_n
    straight through and rx_reset has no effect, so no shifted value can reset a chain.
 #. Run core_clk at 25 MHz or less. Let four cycles pass after test_mode rises before the first
    shift, as the scan simulation does, so that the clock muxes and clock gates settle.
 #. With scan_en high, each rising edge of core_clk shifts all four chains by one. A bit that enters
-   scan_in[k] appears on scan_out[k] after exactly 2,286 shifts.
+   scan_in[k] appears on scan_out[k] after exactly as many shifts as the chain holds flops.
 #. With scan_en low, a rising edge captures the functional next state. Capture is timed at the same
    25 MHz.
 #. To leave test mode, stop core_clk low and lower test_mode while scan_en is still high, then lower
