@@ -314,12 +314,13 @@ While BIST runs, soft_valid stays low. Both flags are 0 while the core is in res
 Scan
 ----
 
-The flops of the chip are stitched into four scan chains, which shift from scan_in[k] to
-scan_out[k] on core_clk. Chain 0 holds 2,290 flops and chains 1 to 3 hold 2,291 each. Three of
-the chains end with the registers of one other clock each (the ADC, divided or ring clock) behind a lockup latch, and the fourth holds
-only core-clock registers. In test mode all of them run on core_clk, so a lockup latch adds no shift
-cycle. The flow writes the chain list at global placement, in place_global/scan_chains.txt under its
-build folder. It gives each chain's flops in shift order with their clocks.
+The flops of the chip are stitched into four scan chains, which shift from scan_in[k] to scan_out[k]
+on core_clk. Chain 0 holds 2,290 flops and chains 1 to 3 hold 2,291 each. Three of the chains end
+with the registers of one other clock each (the ADC, divided or ring clock) behind a lockup latch,
+and the fourth holds only core-clock registers. In test mode all of them run on core_clk, so a
+lockup latch adds no shift cycle. The flow writes the chain list at global placement, in
+place_global/scan_chains.txt under its build folder. It gives each chain's flops in shift order with
+their clocks.
 
 #. Hold rst_n high and bist_en low for the whole test. The timing constraints of scan shift and
    capture assume rst_n stays high. To reset the chip during a test, stop core_clk first, pulse
