@@ -98,9 +98,10 @@ $(ROUTE_GLOBAL): $(SHIFT_HOLD) flow/route_global.tcl $(SDC) $(BACKEND)
 $(ROUTE_DETAIL): $(ROUTE_GLOBAL) flow/route_detail.tcl $(BACKEND)
 	$(call run_openroad,route_detail)
 
-# Last repairs on the routed database
-$(ECO): $(ROUTE_DETAIL) flow/eco.tcl $(SDC) $(BACKEND)
+# Last repairs on the routed database, then hold in scan shift in a session of its own
+$(ECO): $(ROUTE_DETAIL) flow/eco.tcl flow/eco_shift.tcl $(SDC) $(BACKEND)
 	$(call run_openroad,eco)
+	$(OPENROAD) -no_init -exit -log $(FLOW_BUILD)/eco/eco_shift.log flow/eco_shift.tcl
 
 # Fillers, GDS with seal ring and metal fill
 $(FINISH): $(ECO) flow/finish.tcl flow/stream.py flow/fill.py $(BACKEND)

@@ -69,12 +69,6 @@ modes = ["func", "bist"]
 reason = "the reset pad, synchronized into each domain by its own reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode every reset_sync passes rst_n straight through and rst_n is held high during shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["u_core.u_reg_ring.rx_reset_reg", "u_core.u_reg_ring.u_core_side.core_ready_reg"]
 reason = "rx_reset, a ring register, resets the core and ADC domains through their reset_sync; the core's ready state goes back to the ring through sync_2ff"
