@@ -1021,7 +1021,9 @@ of core_div4 its own delay cells (sg13g2_dlygate4sd3_1) right ahead of the pin u
 the slow corner, where a two-corner session gives exact figures. The fast corner needs less, since
 the extra latency and the delay cells both shrink there. Paths that only scan shift times, such as
 the ADC FIFO pointers into their synchronizers, get hold repair in a stage of their own with the
-shift constraints.
+shift constraints. After routing, a second ECO session reads the shift constraints alone and delays
+the paths from the scan ports and into the scan data pins that miss hold there. Functional mode
+times neither, so these cells cannot reach a functional path.
 
 Trunk rule
 ~~~~~~~~~~

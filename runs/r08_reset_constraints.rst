@@ -52,6 +52,29 @@ Fix (commit 1fa1c4a)
   its delay-cell ladder are removed. The flow was rebuilt from synthesis, so none of their cells
   remain.
 
+Trial-3's sign-off and the shift ECO session
+--------------------------------------------
+
+The whole sign-off command on trial-3's files (``signoff run -j 4 -D flow=<trial-3's build>``, at
+commit 758939b) failed two items that this change caused:
+
+.. code-block:: text
+
+   FAIL  slack        56 of 57 items passed
+         fail hold/shift/fast_1p32V_m40C: -0.015077 ns (at least 0), scan_en to
+         u_core.u_combiner.u_align.count_valid_reg/SCE; 1 of 28188 endpoints miss
+   FAIL  crossings    16 of 17 items passed
+         fail other/rst_n: rst_n: matches no crossing that an earlier entry has not taken
+
+The shift ECO session had also carried the routed database's shift hold, which the shift stage
+repairs only before routing. ``flow/eco_shift.tcl`` returns (commit 264e3b6) as a hold repair in
+shift, limited to paths from the scan ports and into the scan data pins, which functional mode does
+not time, so its delay cells cannot reach a functional path. On trial-3's ECO database the session
+read the same -0.015 ns at the fast corner, added 1 delay cell on scan_en and 10 on scan data pins,
+and rerouted 27 nets. The crossing entry for rst_n in shift goes, because rst_n is constant there.
+A first ``make signoff`` of 758939b was stopped 18 minutes in, before its ECO, when these two
+failures showed, and flow-4 was started from a fresh clone of 264e3b6.
+
 Result
 ------
 
@@ -60,7 +83,7 @@ Result
 
    * - Figure
      - signoff-full5 (5ae8022)
-     - flow-4 (758939b)
+     - flow-4 (264e3b6)
    * - worst setup item
      - +0.059 ns, rst_n into the ring reset synchronizer
      - @@SETUP_ITEM@@

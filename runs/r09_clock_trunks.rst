@@ -61,7 +61,7 @@ Result
      - flow-3 (5ae8022)
      - trial-2 (e294c19)
      - trial-3 (5253cec)
-     - flow-4 (758939b)
+     - flow-4 (264e3b6)
    * - nets with the trunk rule
      - 4
      - 5

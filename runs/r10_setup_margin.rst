@@ -62,7 +62,7 @@ Result
      - signoff-full5 (5ae8022)
      - trial-2 ECO (e294c19)
      - trial-3 ECO (5253cec)
-     - flow-4 sign-off (758939b)
+     - flow-4 sign-off (264e3b6)
    * - worst setup item
      - +0.059 (rst_n)
      - -0.550 (buf_1 left on a split net)

@@ -122,7 +122,7 @@ it.
    * - CI clone of e0815e1
      - pass
      - pass
-   * - flow-4 sign-off (758939b)
+   * - flow-4 sign-off (264e3b6)
      - @@MUT_ALL@@
      - @@MUT_CTRL@@
 
