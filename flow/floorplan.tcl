@@ -29,10 +29,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "cell area %.0f um2 with scan flops, SRAM area %.0f um2" $cell_area $sram_area]
 
-# Size the core for the starting utilization
-set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
+# Place the frozen core inside the pad ring and report the utilization it starts at
+# RTL changes after freeze move the cell area a little, and the outline stays as it was frozen.
+puts [format "starting utilization %.1f%% of the frozen core" \
+  [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 set margin [expr {$seal_ring_um + $bond_pad_um + $pad_length_um + $ring_clearance_um}]
 set margin_x [expr {$site_width * ceil($margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($margin / $row_height)}]

@@ -42,7 +42,9 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set core_utilization 0.52
-set core_aspect 2.5
+# Core of the outline fixed at RTL freeze, sized from the first synthesis at 52% and an aspect of 2.5
+set core_width 2688.48
+set core_height 1073.52
 set seal_ring_um 70
 set bond_pad_um 70
 set pad_length_um 180
