@@ -80,7 +80,9 @@ module scan_shift_tb;
     // fill the streams
     longest = 0;
     for (int k = 0; k < 4; k++) begin
-      int length = CHAIN_LENGTH[k];
+      // Assign apart from the declaration: a variable of an initial block is static, and its initializer runs once
+      int length;
+      length = CHAIN_LENGTH[k];
       stream[k] = new[4 * length];
       lfsr = 32'hACE1_0000 + k;
       for (int t = 0; t < 4 * length; t++) begin
@@ -114,7 +116,8 @@ module scan_shift_tb;
       end
       #(SHIFT_PERIOD_NS / 2 - 1.0);
       for (int k = 0; k < 4; k++) begin
-        int length = CHAIN_LENGTH[k];
+        int length;
+        length = CHAIN_LENGTH[k];
         if (t >= length && scan_out[k] !== stream_bit(k, t - length)) begin
           report($sformatf("scan_out[%0d] is %b after %0d shifts, expected bit %0d of the stream", k,
                            scan_out[k], t, t - length));
