@@ -44,7 +44,7 @@ covers the finding. A finding stays open until that test exists and passes.
        rst_n is held high during shift.
      - Scan shift simulation on the final netlist with all ones and all zeros through the four
        chains
-     - closed: scan shift passes through all four chains of 2,286 flops on the final netlists of runs signoff-full2, signoff-full3 and signoff-full4
+     - closed: scan shift passes through all four chains on the final netlists of runs signoff-full2 to signoff-full4 and flow-5 (2,290 and 3 x 2,291 flops there), and the shift constraints hold rst_n at 1 as the scan procedure does (Ibisbill-SIMRX specification, section Reset constraints)
    * - R4
      - The unit estimates reach 36,500 cells, and a front-end band of 300 um would sit near 80%
        density after the tree and repair.

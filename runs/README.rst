@@ -168,3 +168,44 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - 0 counted; verdict OPEN on mutants and routing only
      - 66,562
      - ``r07_clean_checkout.rst``
+   * - trial-2
+     - e294c19 (``make finish`` in a clone)
+     - ECO on the routed database
+     - -0.550 (flow extraction, scaled): a ``sg13g2_buf_1`` left on a split net
+     - -2.22
+     - +0.069 slow, +0.016 fast
+     - 0 at global route
+     - 0 router markers
+     - not counted
+     - ``r09_clock_trunks.rst``, ``r10_setup_margin.rst``
+   * - trial-3, signoff-trial3
+     - 5253cec (flow and RTL), sign-off at 758939b
+     - filled GDS, whole sign-off on its files
+     - +0.159 / +0.159 (sign-off)
+     - 0.00
+     - -0.015 fast in shift (scan_en into an SCE pin)
+     - 0 at global route
+     - 0 counted; verdict FAIL on slack, crossings, goals (die 6,247,848 um2), record
+     - 67,514 counted by sign-off
+     - ``r12_closing_run.rst``
+   * - flow-4
+     - 264e3b6 (``make signoff`` from a clean clone)
+     - stopped in the shift ECO session, 73 minutes in
+     - +0.159 (flow extraction, as trial-3)
+     - 0.00
+     - +0.091 slow, +0.032 fast
+     - 0 at global route
+     - not run
+     - not counted
+     - ``r08_reset_constraints.rst``, ``r12_closing_run.rst``
+   * - flow-5, signoff-full6, signoff-release (release 1.0)
+     - c1493de (``make signoff`` from a clean clone, locked limits beside it)
+     - filled GDS, views, whole sign-off, release run, own checks, view check
+     - +0.112 / +0.112 (sign-off)
+     - 0.00
+     - +0.047 fast in func, bist and shift
+     - 0 at global route
+     - 0 counted (811 Pad.fR inside pad cells not counted); verdict FAIL on clocks and electrical
+       (release run also on record)
+     - 67,514 counted by sign-off, 57.60%
+     - ``r12_closing_run.rst``

@@ -73,7 +73,10 @@ not time, so its delay cells cannot reach a functional path. On trial-3's ECO da
 read the same -0.015 ns at the fast corner, added 1 delay cell on scan_en and 10 on scan data pins,
 and rerouted 27 nets. The crossing entry for rst_n in shift goes, because rst_n is constant there.
 A first ``make signoff`` of 758939b was stopped 18 minutes in, before its ECO, when these two
-failures showed, and flow-4 was started from a fresh clone of 264e3b6.
+failures showed, and flow-4 was started from a fresh clone of 264e3b6. Its ECO reproduced
+trial-3's slack lines to the picosecond, and its shift session read the same -0.015 ns. flow-4 was in
+turn stopped 73 minutes in, when trial-3's sign-off gave its last items: the die had grown (record
+``r12_closing_run.rst``). The closing run is flow-5, at c1493de.
 
 Result
 ------
@@ -83,22 +86,22 @@ Result
 
    * - Figure
      - signoff-full5 (5ae8022)
-     - flow-4 (264e3b6)
+     - flow-5 (c1493de)
    * - worst setup item
      - +0.059 ns, rst_n into the ring reset synchronizer
-     - @@SETUP_ITEM@@
+     - +0.112 ns, a register path (``u_combiner.release_tag[5]`` into ``weight_sum[6]``)
    * - rst_n into the synchronizers, against its bound
      - +0.059 ns
-     - @@RST_BOUND@@
+     - +5.19 ns (divided-clock synchronizer, the nearest to its bound)
    * - removal in shift
      - +0.118 ns at fast
      - not timed: rst_n is constant in shift
-   * - delay cells and hold buffers on rst_n
-     - 6 (one ``sg13g2_buf_1`` into 196 fF, five delay cells)
-     - @@RST_CELLS@@
+   * - rst_n's path from the pin into the synchronizers
+     - 5.09 ns from the pin, through the five repair cells above
+     - about 1.7 ns, from the bound and its slack
    * - recovery (release paths into each domain)
      - +0.675 ns
-     - @@RECOVERY@@
+     - +0.998 ns
 
 Nothing was skipped. Note that the bench's test_mode run pulses rst_n with core_clk running while
 test_mode is high. That is a zero-delay functional test of test mode, and the procedure that the

@@ -61,27 +61,27 @@ Result
      - flow-3 (5ae8022)
      - trial-2 (e294c19)
      - trial-3 (5253cec)
-     - flow-4 (264e3b6)
+     - flow-5 (c1493de)
    * - nets with the trunk rule
      - 4
      - 5
      - 5
-     - @@TRUNK_NETS@@
+     - 5
    * - tapers widened, router markers around them
      - none widened
      - 6, 0 markers
      - 10, 0 markers
-     - @@TAPERS@@
+     - 6, 0 markers, in each of the two ECO sessions
    * - segments below twice minimum width
      - 10
      - 0
      - 0
-     - @@TRUNK_FAILS@@
+     - 0 (52 segments judged)
    * - ``clock_trunk_width_ratio``
      - 1.00
      - 2.00
      - 2.00
-     - @@TRUNK_RATIO@@
+     - 2.00
 
-The sign-off DRC of flow-4 (the kit's own deck) is the final judge of the widened tapers:
-@@DRC@@.
+The sign-off DRC of flow-5 (the kit's own deck) is the final judge of the widened tapers:
+it passes, with no marker counted (the 811 Pad.fR markers inside the pad cells noted as before).

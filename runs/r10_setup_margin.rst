@@ -62,22 +62,22 @@ Result
      - signoff-full5 (5ae8022)
      - trial-2 ECO (e294c19)
      - trial-3 ECO (5253cec)
-     - flow-4 sign-off (264e3b6)
+     - flow-5 sign-off (c1493de)
    * - worst setup item
      - +0.059 (rst_n)
      - -0.550 (buf_1 left on a split net)
      - +0.159
-     - @@WNS@@
+     - +0.112 (register path, ``release_tag[5]`` into ``weight_sum[6]``)
    * - worst register path
      - +0.146 (bist_active into base_q)
      - +0.040 (reference into base_q)
      - +0.159 (loop engine ``s2_difference_i[11]`` and NCO cosine of front end 2)
-     - @@REG@@
+     - +0.112; then +0.136 (``config_loaded`` into the search's ``reference_q[3]``)
    * - alignment search into base_q
      - +0.146
      - +0.040
      - +3.411 (now from ``window_count_q``)
-     - @@BASEQ@@
+     - not among the setup endpoints that sign-off lists (trial-3: +3.411)
 
 The trial figures are the flow's own, both corners in one session, with sign-off's capacitance
-scaling. flow-4's are the sign-off command's.
+scaling. flow-5's are the sign-off command's.

@@ -122,9 +122,9 @@ it.
    * - CI clone of e0815e1
      - pass
      - pass
-   * - flow-4 sign-off (264e3b6)
-     - @@MUT_ALL@@
-     - @@MUT_CTRL@@
+   * - flow-5 sign-off (c1493de)
+     - 27 of 30 (survivors 6, 12 and 29)
+     - 16 of 20
 
 The control survivors 100, 105, 109 and 111 stay as they are, since that draw passes. Coverage is
-@@COVERAGE@@ in flow-4.
+98.3% of lines and 97.1% of branches in flow-5.

@@ -171,9 +171,15 @@ close $channel
 set budgets $folder/simrx_chip_$mode.sdc
 set channel [open $budgets w]
 set replaced 0
+set inner_exceptions 0
 foreach command [split $text "\n"] {
   if {[regexp {^current_design} $command]} continue
   if {[regexp {^set_propagated_clock \[get_clocks \{out_clk\}\]} $command]} continue
+  # An exception from a port to pins inside the block bounds a path that the model holds inside itself
+  if {[regexp {^(set_max_delay|set_false_path) .*-from \[get_ports [^]]*\] +-to \[list \[get_pins} $command]} {
+    incr inner_exceptions
+    continue
+  }
   if {[string match *get_pins* $command]} {
     if {![regexp {^create_generated_clock -name (\S+)} $command -> clock] || ![dict exists $replacements $clock]} {
       fail "$mode_sdc refers to a pin inside the block: $command"
@@ -187,6 +193,7 @@ foreach command [split $text "\n"] {
 # clock that launches them inside the block.
 puts $channel "set_false_path -from \[get_clocks {core_clk}\] -to \[get_clocks {out_clk}\]"
 close $channel
+puts "left out $inner_exceptions exceptions from a port to pins inside the block, which the model holds inside"
 if {$replaced != [dict size $replacements]} {
   fail "$mode_sdc defines $replaced of the [dict size $replacements] clocks on internal pins"
 }

@@ -8,77 +8,113 @@ the subcarriers in SRAM and combines them, weighted by SNR, into one 4-bit soft-
 140 MHz core clock as one flat level, `simrx` (top module `simrx_top`, core `simrx_core`), with five
 subcarriers, six SRAMs and a pad ring in the previous part's pinout.
 
-![Filled GDS with pad ring and seal ring (run flow-3)](runs/simrx_layout.png)
+![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-4)](runs/simrx_plan.png)
 
-The design is **not signed off**. The first full pass is complete: `make signoff` from a clean clone
-(run flow-3, flow of commit 5ae8022) runs the full-size chip from RTL through scan, clock trees,
-routing, two ECO sessions, fill and a GDS with pad ring and seal ring, then the whole sign-off command
-and the project's own scripts, in 2 h 49 min. Timing and electrical limits are met in every mode and
-corner. What still fails stands in `signoff/pending` with its figure: mutants (24 of 30 against 26),
-the limits' top routing layer, which counts the bond pad terminals, and the project's own clock trunk
-width check. RTL freeze is declared at commit 66dc501 with the outline below.
+The design is **not signed off**. The closing run flow-5, `make signoff` from a fresh clone of
+commit c1493de with the locked limits beside it, builds the full-size chip from RTL through scan,
+clock trees, routing, two ECO sessions, fill and a GDS with pad ring and seal ring, then runs the whole
+sign-off command, the project's own checks and the view check. Its sign-off command gives
+`SIGNOFF FAIL` on two classes of small misses in the final database: six clock pins at 157.7 ps of
+slew against 150 ps at typical with one port register 14 ps over its skew bar, and one delay cell
+3.6 fF over its capacitance limit in scan shift. Timing, DRC, LVS, IR, power, mutants and coverage
+pass. Each miss stands in `signoff/pending` with its figure and cause (section Release 1.0).
 
 RTL freeze: die 3,428.64 x 1,814.40 um, core 2,688.48 x 1,073.52 um at (370.08, 370.44) um in the
 die, from the first synthesis's area at 52% starting utilization (Ibisbill-SIMRX specification,
-section RTL freeze).
+section RTL freeze). Two RTL changes followed freeze, each for a reason that a check gave: the loop
+engine's state rows now take their reset values while a subcarrier is inactive (a failing bench
+comparison, record `r11_bench_closure.rst`), and the combiner keeps its own BIST flag and subtracts
+the alignment search's counts a cycle later (the longest setup path, record `r10_setup_margin.rst`).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run and commit |
+Every figure below is from run flow-4, `make signoff` from a fresh clone of commit 264e3b6, whose
+sign-off command run is signoff-full6, unless the row names another run.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 in both runs that measure it | signoff-full4 (flow-3, 5ae8022) |
-| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL, 24 of 24 on the netlists | signoff-full4 (flow-3, 5ae8022) |
-| Line and branch coverage | 90% each | 98.3% lines, 97.1% branches | signoff-full4 (flow-3, 5ae8022); CI clone of the last commit |
-| Mutants | 26 of 30 and 14 of 20 caught | 24 of 30 (open), 16 of 20 | signoff-full4 (flow-3, 5ae8022) |
-| Setup, slow corner, every mode | no negative slack | +0.059 ns (rst_n into the ring reset synchronizer against its functional bound), +0.146 ns on register paths | signoff-full4 (flow-3, 5ae8022) |
-| Recovery and removal | no negative slack | recovery +0.675 ns; removal in shift +0.118 ns at fast (rst_n into the ADC reset synchronizer) | signoff-full4 (flow-3, 5ae8022) |
-| Hold, both corners, every mode | no negative slack | +0.046 ns in func and bist, +0.015 ns in shift (scan_en into combiner history registers), both at fast | signoff-full4 (flow-3, 5ae8022) |
-| Slew and capacitance | Liberty limits | met (the 19 pad pins that face the board are judged by their delay tables' range) | signoff-full4 (flow-3, 5ae8022) |
-| Clock-pin slew at typical | at most 150 ps | met | signoff-full4 (flow-3, 5ae8022) |
-| Carrier loop latency in operation | at most 12 core cycles | 10 cycles | own checks of flow-3 (5ae8022) |
-| Static IR drop at 1.25 times peak (BIST is the peak) | 2% per rail | BIST 92.6 mW against 69.6 mW functional (pads left out); at 1.25 times the BIST power VDD 0.841%, VSS 0.738%, functional 0.753% (sign-off's own figure 0.453% at the functional power) | signoff-full4 and the own checks of flow-3 (5ae8022) |
-| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 88.8% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS); BIST 46.8% | own checks of flow-3 (5ae8022) on signoff-full4's currents |
-| Clock root and first-level trunks | twice minimum width | 3 segments of one first-level net (229 um) and 7 pin tapers of 1.3 to 2.1 um at minimum width (open) | own checks of flow-3 (5ae8022) |
-| BIST and scan shift on the final netlist | pass in simulation | pass: 4 chains of 2,286 flops; BIST done after 2,583 cycles, faulty SRAM flagged | own checks of flow-3 (5ae8022) on signoff-full4's netlist |
-| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks of flow-3 (5ae8022) |
-| Pinout against the previous part | equal | all 63 pads in order | own checks of flow-3 (5ae8022) |
-| Utilization | 52% start, at most 62% | 57.17% | own checks of flow-3 (5ae8022) |
-| DRC with density, LVS | clean | DRC counts no marker (811 Pad.fR markers noted inside the pad cells, not counted); LVS clean | signoff-full4 (flow-3, 5ae8022) |
-| Routing layers | signals on Metal1 to Metal5 | every routed signal wire on Metal2 to Metal5; the 43 bond pad terminals on TopMetal2 fail the limit (open) | signoff-full4 (flow-3, 5ae8022) |
-| Power, functional workload (slow corner) | input to IR and EM | 73.6 mW (69.6 mW without pads) | signoff-full4 (flow-3, 5ae8022) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written: GDS, abstract LEF, netlists with and without supplies, SDC per mode, SPEF and Liberty per corner | the commands of `make views` on flow-3's database, at commit df76674 |
-| Cell count | about 32,000 (sign-off bar 96,000) | 71,405 at synthesis; 66,562 as sign-off counts them, buffers and ties aside | signoff-full4 (flow-3, 5ae8022) |
+| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 | signoff-full6 |
+| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL, 24 of 24 on the netlists | signoff-full6 |
+| Line and branch coverage | 90% each | 98.3% lines, 97.1% branches | signoff-full6 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 | signoff-full6 |
+| Setup, slow corner, every mode | no negative slack | +0.112 ns, a register path (combiner `release_tag[5]` into `weight_sum[6]`) | signoff-full6 |
+| Recovery and removal | no negative slack | recovery +0.998 ns, removal +0.997 ns; rst_n into its synchronizers +5.19 ns against its one-period bound | signoff-full6 |
+| Hold, both corners, every mode | no negative slack | +0.047 ns at fast (func, bist and shift) | signoff-full6 |
+| Slew and capacitance | Liberty limits | one pin over (open): `hold9374/X` drives 303.6 fF against 300 in shift; the 19 pad pins that face the board are judged by their delay tables' range | signoff-full6 |
+| Clock-pin slew at typical | at most 150 ps | 157.7 ps on 6 of 9,166 pins (open); port skew 0.5136 ns against 0.5 at one port register (open) | signoff-full6 and the own check |
+| Carrier loop latency in operation | at most 12 core cycles | 10 cycles | own checks of flow-5 |
+| Static IR drop at 1.25 times peak, both workloads | 2% per rail | BIST is the peak (92.7 mW against 69.8 mW functional, pads left out); at 1.25 times it VDD and VSS 0.753%, functional 0.789% | own checks of flow-5 on signoff-full6's files |
+| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 81.3% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS Metal1 rail); BIST 54.1% | own checks of flow-5 on signoff-full6's currents |
+| Clock root and first-level trunks | twice minimum width | pass: 52 segments on 5 nets, all at 2.00 times minimum width or more, pin-access tapers widened | own checks of flow-5 |
+| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 83,471 signal and clock nets (the 43 bond pad terminals on TopMetal2 set aside as pad pins) | own checks of flow-5 |
+| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 2,290 and 3 x 2,291 flops passes with the bench fixed after the run (the run's own scan simulation failed on the bench's fault, record `r12_closing_run.rst`) | own checks of flow-5 on signoff-full6's netlist |
+| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks of flow-5 |
+| Pinout against the previous part | equal | all 63 pads in order and cell | own checks of flow-5 |
+| Utilization | 52% start, at most 62% | 57.60% | own checks of flow-5 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest pair 5.00 um apart | own checks of flow-5 |
+| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | signoff-full6 |
+| DRC with density, LVS | clean | DRC counts no marker (811 Pad.fR markers inside the pad cells noted, not counted); LVS clean | signoff-full6 |
+| Power, functional workload (slow corner) | input to IR and EM | 73.8 mW (69.8 mW without pads) | signoff-full6 |
+| Hand-off views read back | every pin and port agrees, every port constrained | pass: 47 pins agree between the abstract, 3 models and the netlists, every port constrained in func (with the check's fix made after the run) | `make check-views` in flow-5 |
+| Cell count | about 32,000 (sign-off bar 96,000) | 72,442 at synthesis; 67,514 as sign-off counts them, buffers and ties aside | signoff-full6 |
 
-## What is closed and what is open
 
-Closed in the last whole run (signoff-full4 inside `make signoff`, and signoff-full5 on the same files):
+## Release 1.0
 
-- Setup, hold, recovery and removal in func, bist and shift at the slow, typical and fast corners,
-  slew, capacitance and fanout, clock-pin slew and port skew.
-- Bench (12 runs), coverage, equivalence to the RTL and the synthesized netlist, structure,
-  crossings, gate-level simulation, placement, macros, power grid, antennas, DRC, LVS, parasitics,
-  corners, constraints and exceptions, IR.
-- The project's own scripts on the final netlist and layout: scan shift through all four chains,
-  BIST with the kit's model and a faulty SRAM model, the four-state run, pinout, utilization,
-  TopMetal2 spacing, static IR and supply EM for both workloads, carrier loop latency.
+Release 1.0 is commit c1493de. It is supported by run flow-5: `make signoff` from a fresh clone of
+c1493de in a folder with the locked limits beside it, with no file of the clone changed during the
+run (record `runs/r12_closing_run.rst`). The commits after it add only run records, documents and
+`signoff/pending`; the draft records that c1493de carries were completed after the run.
 
-Open (each with its figure in `signoff/pending`):
+| Run | Verdict |
+|---|---|
+| signoff-full6, the sign-off command inside flow-5 (`-j 8 --record`) | `SIGNOFF FAIL simrx (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record` |
+| signoff-release, `signoff run signoff/simrx.toml --release -j 6` on flow-5's files, started beside signoff-full6 | `SIGNOFF FAIL simrx (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults` |
+| Own checks and the view check of flow-5 | in the run: scan shift failed on a bench fault (fixed after the run, then passed on flow-5's netlist), and static IR and supply EM could not start before the sign-off command had written its report; run on the same files beside it, every own check passes: BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock-pin slew, TopMetal2 spacing, static IR, supply EM and loop latency; the view check passes with the fix of 'scripts/check_views.tcl' made after the run |
 
-- Mutants: 24 of 30 in the all draw against 26. The survivors are argued in `signoff/pending`.
-- The limits' top routing layer (Metal5) counts the bond pad terminals of the 43 signal pads on
-  TopMetal2. The hand-off sheet's Metal1 to Metal5 concerns signal routing, which keeps to Metal2 to
-  Metal5, so this limit misstates the requirement for a padded chip and stays listed.
-- Clock trunk width (own check): one first-level net (229 um of Metal5) has no double-width rule,
-  because the tree stage ends the rule at the register tree's head when it adds no balance buffer, and
-  7 pin-access tapers of 1.3 to 2.1 um are at minimum width.
-Not failing, but listed as weaknesses:
+The release run's record item compared the figures with the `runs/signoff.csv` of c1493de, which
+signoff-full5 had written, since signoff-full6 had not yet written its own. Its three failing items
+are the figures that the new reset constraints move (22 exceptions against 19, 1,560 excepted
+endpoints against 1,520, 83,968 timed endpoints against 92,711). `runs/signoff.csv` is now
+signoff-full6's.
 
-- DRC counts no marker, but it notes 811 markers of the recommended rule Pad.fR (7 um metal exit
-  from a bond pad) where the kit's I/O cells meet their abutting bond pads, inside the pad cells.
-- Margins are thin: setup +0.059 ns on rst_n into the ring reset synchronizer, whose functional
-  bound and shift removal leave a window of about 0.2 ns at the fast corner; shift hold +0.015 ns;
-  supply EM at 88.8% of the derated limit. The supply EM check leaves the links inside cell, macro
-  and bond pad pins unjudged. The kit's stricter antenna deck for SRAM edges has not been run.
+Open in `signoff/pending`, each with its figure and cause:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `simrx:clocks` | clock-pin slew 157.7 ps at typical against 150 on 6 of 9,166 pins; port skew 0.5136 ns against 0.5 | loop-engine state rows behind their clock gates; trial-3 passed both on the same RTL with a larger core, and the cause was not traced further |
+| `simrx:electrical` | 303.6 fF against 300 on one delay cell (`hold9374`) in shift | the net is constant in functional mode, where the ECO's weak-driver pass runs |
+
+Weaknesses found and not failing:
+
+- Mutants that survive the all draw (6, 12 and 29) change no output in any traced run; 12 is
+  logically equivalent.
+- The kit's stricter antenna deck (with diodes that only a higher metal joins not counted) was run
+  on flow-5's GDS: 2 gates at cumulative ratios of 247 and 203 against 200, at (2120, 1136) um and
+  (2567, 1329) um in the die. The kit's own deck, in the sign-off command, passes.
+- Setup margin is +0.112 ns and hold +0.047 ns at the fast corner. Supply EM is 81.3% of the
+  derated limit, and the EM check leaves the links inside cell, macro and bond pad pins unjudged.
+- DRC notes 811 markers of the recommended rule Pad.fR inside the kit's pad cells, not counted.
+- Four `sg13g2_tielo` cells drive nothing (nets `net`, `net1`, `net2`, `net3`).
+- The timing models in the views cover functional mode only.
+
+## Hand-off views
+
+`make signoff` builds the views from the signed-off database (the finish stage's) and reads them back
+with `make check-views`. `make views` builds them alone.
+
+| View | Where `make` puts it | Read back by |
+|---|---|---|
+| GDS with seal ring and fill | `build/flow/views/simrx_top.gds` (also `build/flow/finish/`) | the sign-off command's DRC and LVS |
+| Abstract LEF | `build/flow/views/simrx_top.lef` | `scripts/check_views.tcl` into OpenROAD with the kit's LEFs |
+| Netlist, and netlist with supplies | `build/flow/views/simrx_top.v`, `simrx_top_pg.v` | `scripts/check_views.tcl` (pins against the LEF and Liberty) |
+| SPEF per corner | `build/flow/views/simrx_top_CORNER.spef` | written and read back by `flow/views_corner.tcl` |
+| Liberty timing model per corner | `build/flow/views/simrx_top_CORNER.lib` | `scripts/check_views.tcl` into OpenSTA in a one-instance top with the port budgets |
+| SDC per mode | `build/flow/views/simrx_top_MODE.sdc` | `scripts/check_views.tcl` (functional mode) |
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes func, shift and
+bist. The timing models cover functional mode only. The integration notes (doc/integration.rst) give
+the pinout, clocks, port budgets, resets and test procedures for the board and chip integrator.
 
 ## Running it
 
@@ -91,9 +127,10 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 | `make ci` | The test command (about 15 minutes here): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The bench under sign-off |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
-| `make signoff` | The flow to the filled GDS, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), then the own checks (`make own-checks`); 2 h 49 min here on 8 threads (run flow-3) |
+| `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 77 minutes to the GDS and the views, 80 more for the sign-off command here on 8 threads (run flow-4) |
 | `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents |
-| `make views` | The hand-off views in `build/flow/views/`: GDS, abstract LEF, netlists, one SDC per mode, SPEF and a Liberty model for each corner |
+| `make views`, `make check-views` | The hand-off views, and reading them back |
+| `make picture`, `make density-map` | The layout pictures in `runs/`, and a placement density map |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model-test` | The reference model's own tests |
 
@@ -105,11 +142,11 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Top-level testbench |
-| `tests/` | Unit tests, the case generator and the generated cases |
+| `tests/` | Unit tests, netlist benches, the case generator and the generated cases |
 | `model/` | Python reference model at the RTL's word widths |
 | `constraints/` | One SDC per mode, with shared clock and interface files |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings by stage |
-| `scripts/` | CI steps, the floorplan check and the layout picture |
+| `scripts/` | CI steps, the project's own checks, the view check and the pictures |
 | `signoff/` | Sign-off configuration, the locked limits and `signoff/pending` |
-| `doc/` | Specification, interface and design review |
+| `doc/` | Specification, interface, integration notes, own checks and design review |
 | `runs/` | Run table and run records |
