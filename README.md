@@ -8,7 +8,7 @@ the subcarriers in SRAM and combines them, weighted by SNR, into one 4-bit soft-
 140 MHz core clock as one flat level, `simrx` (top module `simrx_top`, core `simrx_core`), with five
 subcarriers, six SRAMs and a pad ring in the previous part's pinout.
 
-![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-4)](runs/simrx_plan.png)
+![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-5)](runs/simrx_plan.png)
 
 The design is **not signed off**. The closing run flow-5, `make signoff` from a fresh clone of
 commit c1493de with the locked limits beside it, builds the full-size chip from RTL through scan,
@@ -28,8 +28,9 @@ the alignment search's counts a cycle later (the longest setup path, record `r10
 
 ## Targets and results
 
-Every figure below is from run flow-4, `make signoff` from a fresh clone of commit 264e3b6, whose
-sign-off command run is signoff-full6, unless the row names another run.
+Every figure below is from run flow-5, `make signoff` from a fresh clone of commit c1493de, whose
+sign-off command run is signoff-full6. The own checks named below ran on flow-5's files from the
+project checkout, beside the run (record `r12_closing_run.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,10 +42,10 @@ sign-off command run is signoff-full6, unless the row names another run.
 | Recovery and removal | no negative slack | recovery +0.998 ns, removal +0.997 ns; rst_n into its synchronizers +5.19 ns against its one-period bound | signoff-full6 |
 | Hold, both corners, every mode | no negative slack | +0.047 ns at fast (func, bist and shift) | signoff-full6 |
 | Slew and capacitance | Liberty limits | one pin over (open): `hold9374/X` drives 303.6 fF against 300 in shift; the 19 pad pins that face the board are judged by their delay tables' range | signoff-full6 |
-| Clock-pin slew at typical | at most 150 ps | 157.7 ps on 6 of 9,166 pins (open); port skew 0.5136 ns against 0.5 at one port register (open) | signoff-full6 and the own check |
+| Clock-pin slew at typical | at most 150 ps | 157.7 ps on 6 of 9,166 pins (open); port skew 0.5136 ns against 0.5 at one port register (open) | signoff-full6 |
 | Carrier loop latency in operation | at most 12 core cycles | 10 cycles | own checks of flow-5 |
-| Static IR drop at 1.25 times peak, both workloads | 2% per rail | BIST is the peak (92.7 mW against 69.8 mW functional, pads left out); at 1.25 times it VDD and VSS 0.753%, functional 0.789% | own checks of flow-5 on signoff-full6's files |
-| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 81.3% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS Metal1 rail); BIST 54.1% | own checks of flow-5 on signoff-full6's currents |
+| Static IR drop at 1.25 times peak, both workloads | 2% per rail | BIST is the peak (92.7 mW against 69.8 mW functional, pads left out); at 1.25 times it VDD and VSS 0.753%, functional 0.789% | own checks of flow-5 |
+| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 81.3% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS Metal1 rail); BIST 54.1% | own checks of flow-5 on the sign-off command's currents |
 | Clock root and first-level trunks | twice minimum width | pass: 52 segments on 5 nets, all at 2.00 times minimum width or more, pin-access tapers widened | own checks of flow-5 |
 | Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 83,471 signal and clock nets (the 43 bond pad terminals on TopMetal2 set aside as pad pins) | own checks of flow-5 |
 | BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 2,290 and 3 x 2,291 flops passes with the bench fixed after the run (the run's own scan simulation failed on the bench's fault, record `r12_closing_run.rst`) | own checks of flow-5 on signoff-full6's netlist |
@@ -55,7 +56,7 @@ sign-off command run is signoff-full6, unless the row names another run.
 | Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | signoff-full6 |
 | DRC with density, LVS | clean | DRC counts no marker (811 Pad.fR markers inside the pad cells noted, not counted); LVS clean | signoff-full6 |
 | Power, functional workload (slow corner) | input to IR and EM | 73.8 mW (69.8 mW without pads) | signoff-full6 |
-| Hand-off views read back | every pin and port agrees, every port constrained | pass: 47 pins agree between the abstract, 3 models and the netlists, every port constrained in func (with the check's fix made after the run) | `make check-views` in flow-5 |
+| Hand-off views read back | every pin and port agrees, every port constrained | pass: 47 pins agree between the abstract, 3 models and the netlists, every port constrained in func (with the check's fix made after the run) | `make check-views` on flow-5's views |
 | Cell count | about 32,000 (sign-off bar 96,000) | 72,442 at synthesis; 67,514 as sign-off counts them, buffers and ties aside | signoff-full6 |
 
 
@@ -63,14 +64,16 @@ sign-off command run is signoff-full6, unless the row names another run.
 
 Release 1.0 is commit c1493de. It is supported by run flow-5: `make signoff` from a fresh clone of
 c1493de in a folder with the locked limits beside it, with no file of the clone changed during the
-run (record `runs/r12_closing_run.rst`). The commits after it add only run records, documents and
-`signoff/pending`; the draft records that c1493de carries were completed after the run.
+run (record `runs/r12_closing_run.rst`). The commits after it add the run records, documents and
+`signoff/pending`, and two fixes of the project's own checks that the run found (the scan shift
+bench and the view check), which the release commit does not hold. The draft records that c1493de
+carries were completed after the run.
 
 | Run | Verdict |
 |---|---|
 | signoff-full6, the sign-off command inside flow-5 (`-j 8 --record`) | `SIGNOFF FAIL simrx (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record` |
 | signoff-release, `signoff run signoff/simrx.toml --release -j 6` on flow-5's files, started beside signoff-full6 | `SIGNOFF FAIL simrx (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults` |
-| Own checks and the view check of flow-5 | in the run: scan shift failed on a bench fault (fixed after the run, then passed on flow-5's netlist), and static IR and supply EM could not start before the sign-off command had written its report; run on the same files beside it, every own check passes: BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock-pin slew, TopMetal2 spacing, static IR, supply EM and loop latency; the view check passes with the fix of 'scripts/check_views.tcl' made after the run |
+| Own checks and the view check of flow-5 | in the run: scan shift failed on a bench fault (fixed after the run, then passed on flow-5's netlist), and static IR and supply EM could not start before the sign-off command had written its report; run on the same files beside it, every own check passes: BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock-pin slew, TopMetal2 spacing, static IR, supply EM and loop latency; the view check passes with the fix of `scripts/check_views.tcl` made after the run |
 
 The release run's record item compared the figures with the `runs/signoff.csv` of c1493de, which
 signoff-full5 had written, since signoff-full6 had not yet written its own. Its three failing items
@@ -92,7 +95,7 @@ Weaknesses found and not failing:
 - The kit's stricter antenna deck (with diodes that only a higher metal joins not counted) was run
   on flow-5's GDS: 2 gates at cumulative ratios of 247 and 203 against 200, at (2120, 1136) um and
   (2567, 1329) um in the die. The kit's own deck, in the sign-off command, passes.
-- Setup margin is +0.112 ns and hold +0.047 ns at the fast corner. Supply EM is 81.3% of the
+- Setup margin is +0.112 ns at the slow corner and hold +0.047 ns at the fast corner. Supply EM is 81.3% of the
   derated limit, and the EM check leaves the links inside cell, macro and bond pad pins unjudged.
 - DRC notes 811 markers of the recommended rule Pad.fR inside the kit's pad cells, not counted.
 - Four `sg13g2_tielo` cells drive nothing (nets `net`, `net1`, `net2`, `net3`).
@@ -100,7 +103,7 @@ Weaknesses found and not failing:
 
 ## Hand-off views
 
-`make signoff` builds the views from the signed-off database (the finish stage's) and reads them back
+`make signoff` builds the views from the final database (the finish stage's) and reads them back
 with `make check-views`. `make views` builds them alone.
 
 | View | Where `make` puts it | Read back by |
@@ -127,7 +130,7 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 | `make ci` | The test command (about 15 minutes here): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The bench under sign-off |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
-| `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 77 minutes to the GDS and the views, 80 more for the sign-off command here on 8 threads (run flow-4) |
+| `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 77 minutes to the GDS and the views, 80 more for the sign-off command here on 8 threads (run flow-5) |
 | `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents |
 | `make views`, `make check-views` | The hand-off views, and reading them back |
 | `make picture`, `make density-map` | The layout pictures in `runs/`, and a placement density map |
