@@ -232,3 +232,36 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
        stale pending rows; signoff-final SIGNOFF PASS (29 passed)
      - 67,514 counted by sign-off, 57.61%
      - ``r13_clock_and_shift_closure.rst``
+   * - flow-7
+     - d77dcb1 (``make signoff`` from a clean clone, locked limits beside it)
+     - filled GDS, views, whole sign-off, own checks, view check
+     - +0.156 / +0.156 (sign-off)
+     - 0.00
+     - +0.052 fast in func, bist and shift
+     - 0 at global route
+     - 0 counted (811 Pad.fR inside pad cells not counted); SIGNOFF PASS (29 passed); final DEF and
+       netlist byte for byte flow-6's
+     - 67,514 counted by sign-off, 57.61%
+     - ``r14_final_run_and_antenna_trials.rst``
+   * - release-7
+     - d77dcb1's configuration on flow-7's files (``signoff run --release``)
+     - release run of the sign-off command
+     - +0.156 / +0.156 (sign-off)
+     - 0.00
+     - +0.052 fast
+     - as flow-7
+     - 0 counted; SIGNOFF PASS (30 passed, record included); release 1.1
+     - as flow-7
+     - ``r14_final_run_and_antenna_trials.rst``
+   * - antenna-1, antenna-2 (trials)
+     - uncommitted variants of d77dcb1 on 6 threads from flow-6's shift hold database: SRAM pin
+       diodes (antenna-1), and a routed clock-slew session after the ECO (antenna-2)
+     - filled GDS; sign-off command's timing, clocks and electrical groups
+     - +0.064 (antenna-1), +0.062 (antenna-2) (sign-off)
+     - 0.00
+     - +0.048 (antenna-1), +0.048 (antenna-2) fast (sign-off)
+     - 0 at global route
+     - stricter antenna deck 0 gates over 200 (antenna-1), 0 (antenna-2); clock-pin slew 186.1 ps
+       (antenna-1), 111.69 ps (antenna-2)
+     - 1,264 SRAM pin diodes added
+     - ``r14_final_run_and_antenna_trials.rst``

@@ -238,7 +238,9 @@ What was not checked, and weaknesses
   and 247). Three are over the 220 that may stand. Six of the seven lie inside SRAM instances
   (``u_fade_log.u_macro`` at 257.5, ``g_align[4]`` at 247.1, ``g_align[3]`` at 247.3, 203.3 and
   201.9, ``g_align[2]`` at 202.5), so they are SRAM input gates on nets that the router's antenna
-  repair does not protect, because the SRAM abstracts carry no antenna gate area. The seventh is
+  check passes, because it judges them by the gate area in the SRAM abstracts (record
+  ``r14_final_run_and_antenna_trials.rst``; an earlier version of this record said that the
+  abstracts carry none). The seventh is
   ``u_core._28_`` (sg13g2_o21ai_1) at 200.1. A diode beside each SRAM input before global routing
   was not tried. The sign-off command's antenna check passes.
 - The ECO's results move with thread count and edit order by tens of picoseconds (trials eco-v1
