@@ -78,8 +78,8 @@ Release run
 -----------
 
 Run release-7 is ``signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-7's build/flow>``
-from a second fresh clone of d77dcb1 with the locked limits beside it, started when flow-7's own
-checks began (38 minutes). Its record item compares the figures with the committed
+from a second fresh clone of d77dcb1 with the locked limits beside it, started while flow-7's own
+checks ran (38 minutes). Its record item compares the figures with the committed
 ``runs/signoff.csv``, which flow-7 had just reproduced:
 
 .. code-block:: text
