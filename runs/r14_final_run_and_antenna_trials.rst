@@ -98,9 +98,9 @@ The kit's antenna deck, changed as the closing help of the sign-off command desc
 diode cells count as protection, found 7 gates over the ratio of 200 in flow-6's GDS, whose layout
 flow-7 repeats. Six are gates inside SRAMs, at input pins in the lower SRAM row (up to 257.5,
 ``u_fade_log.u_macro``), and one is a logic gate at 200.1. The router's antenna check found no
-violation on their nets. It judges an SRAM input by the gate area in the SRAM abstract (0.20085 um2 on all
-but three inputs of each SRAM), while the deck reads the gates in the SRAM's layout, and there the
-Metal3 run alone gave a ratio of up to 188.
+violation on their nets. It judges an SRAM input by the gate area in the SRAM abstract
+(0.20085 um2 on all but three inputs of each SRAM), while the deck reads the gates in the SRAM's
+layout, and there the Metal3 run alone gave a ratio of up to 188.
 
 Trial antenna-1 put an sg13g2_antennanp beside every SRAM input, just outside the macro's 20 um
 halo, and beside every gate that an SRAM output drives, before global routing, then legalized
@@ -125,11 +125,11 @@ extraction the same pins read 0.226 ns. In flow-6 and flow-7, with 8 threads, th
 already read 0.227 ns on the old wire and the second round split it. The ECO judges a resized driver
 on a wire that it then replaces.
 
-Trial antenna-2 reran the ECO on antenna-1's routed database and added a session after it that
-reads the ECO's own extraction, repeats the slew rounds there, delays the data behind any new split
-as the ECO does, and routes the edits again. That session split five leaves (0.176 to 0.226 ns,
-loop-engine rows 0, 1 and 3 and the trees of stage gates 7 and 8), added 11 delay cells behind them,
-and left no register clock pin over 0.17 ns on its extraction. A label with a space in that session's first
+Trial antenna-2 reran the ECO on antenna-1's routed database and added a session after it that reads
+the ECO's own extraction, repeats the slew rounds there, delays the data behind any new split as the
+ECO does, and routes the edits again. That session split five leaves (0.176 to 0.226 ns, loop-engine
+rows 0, 1 and 3 and the trees of stage gates 7 and 8), added 11 delay cells behind them, and left no
+register clock pin over 0.17 ns on its extraction. A label with a space in that session's first
 version named its hold cells with a space, which the SPEF reader refused. The names were changed on
 the saved database and the extraction was run again, so the trial's session is that script with the
 label corrected.

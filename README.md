@@ -106,16 +106,14 @@ Weaknesses found and not failing:
 
 ## Release 1.1
 
-Release 1.1 is commit d77dcb1. It is supported by run flow-7, `make signoff` from a fresh clone of
-d77dcb1 with the locked limits beside it, and by run release-7, the sign-off command's release run
-on flow-7's files from a second fresh clone of d77dcb1, whose record item compares the figures with
-the committed `runs/signoff.csv` (record `r14_final_run_and_antenna_trials.rst`).
+Release 1.1 is commit d77dcb1. It is supported by run flow-7 (section Closing runs) and by run
+release-7, the sign-off command's release run on flow-7's files from a second fresh clone of d77dcb1
+with the locked limits beside it. Its record item compares the figures with the committed
+`runs/signoff.csv` (record `r14_final_run_and_antenna_trials.rst`).
 
 | Run | Verdict |
 |---|---|
-| The sign-off command inside flow-7 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` |
 | release-7, `signoff run signoff/simrx.toml --release -j 6` on flow-7's files | `SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
-| Own checks and the view check of flow-7 | all pass |
 
 ## Release 1.0
 
