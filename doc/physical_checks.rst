@@ -135,12 +135,40 @@ Clock tree slew
 ---------------
 
 ``scripts/check_clock_slew.tcl`` runs one OpenROAD session for each mode (func, shift, bist) and
-corner (slow, typical, fast), as sign-off times them. It records every ``set_max_transition
--clock_path`` that the mode's SDC sets and collects every pin of each clock network, from the clock
-source through buffers, inverters, clock gates and clock muxes to the register and SRAM clock pins.
-Pads and bond pads are left out. Every pin's slew must be within its clock's limit. The script prints
-the worst pin of each clock in each session. When no mode sets a clock-path limit, it says so and
-passes with that note.
+corner (slow, typical, fast), as sign-off times them, two sessions at a time with two threads each.
+Each session reads its corner's SPEF from ``CHECK_SPEF`` and walks every clock of the mode from its
+source: the clock port and its pad, buffers, inverters, clock gates and clock muxes, down to the
+register and SRAM clock pins. A cell is walked through only where the timer finds the clock on its
+output, so a mux input that the mode's case analysis deselects is the last pin of that clock there.
+The walk also takes in the input of u_div4_buf, on whose output core_div4 is created.
+
+Every pin that the walk meets is given a kind, and its slew is read. The figures by kind are the
+table ``figures`` at the top of the script, with the kinds that are only listed, and their reasons,
+in ``unjudged`` below it. Both follow the specification's table of slew figures by kind of tree pin
+(Ibisbill-SIMRX specification, section Tree pin slew). The figures are judged at the typical corner
+in each mode. The slow and fast sessions print their worst pin of each kind, without a verdict.
+Where an SDC sets ``set_max_transition -clock_path``, every pin of that clock is judged against that
+limit as well, at every corner.
+
+Each session prints one line for each clock and kind of pin, as in this line from flow-7's layout::
+
+   slew func  typ_1p20V_25C   core_clk  clock gate input        90 pins, worst 0.398 ns at u_core.u_fade_logger.u_record_gate.u_cell/CLK, figure 0.150 ns, 5 over
+
+Each mux input at which a walk ends is printed as a note. So is each kind that is not judged, with
+its pins, its worst slew at typical and the reason. The last line is ``pass clock_slew:`` with the
+number of judged pins in each mode, or ``FAIL clock_slew:`` with the number of distinct pins over
+their figure, by kind and by mode, and the worst three. The worst 20 are listed above it.
+
+A session fails, and with it the check, when any of the following holds:
+
+* OpenROAD stops, or runs over 30 minutes, or ends without its closing line,
+* the corner's SPEF is missing, or a net that a tree cell or pad drives has no extracted parasitics,
+* a tree pin has no slew,
+* a pin on a clock net is of no kind in the table, such as a data pin that a clock drives,
+* a register or SRAM clock pin lies on no walked tree.
+
+Run on flow-7's final database and extraction, the check fails with 84 tree pins over 150 ps at
+typical, the worst being the fade logger's record gate input at 0.398 ns. It took 110 s there.
 
 TopMetal2 spacing
 -----------------

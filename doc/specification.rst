@@ -1005,9 +1005,10 @@ The ADC, ring and divided clocks have trees of their own behind their clock muxe
      - clusters of at most 8 sinks (the kit's fanout limit holds on clock nets too) within 60 um,
        buffers sg13g2_buf_4 and sg13g2_buf_8 at most 120 um apart
    * - Clock-pin slew
-     - 150 ps at the typical corner. After the tree is built, each leaf driver whose sinks exceed
-       0.13 ns at the slow corner (placement estimate) is upsized, up to sg13g2_buf_16, or its sinks
-       are split at their widest gap behind two new buffers. The ECO repeats this in rounds on the
+     - 150 ps at the typical corner, at register clock pins and at every other judged tree pin (see
+       `Tree pin slew`_). After the tree is built, each leaf driver whose sinks exceed 0.13 ns at
+       the slow corner (placement estimate) is upsized, up to sg13g2_buf_16, or its sinks are split
+       at their widest gap behind two new buffers. The ECO repeats this in rounds on the
        extracted wires at 0.17 ns, since a leaf whose wire sets its slew runs only about 1.2 times
        slower at the slow corner than at typical. The data pins behind a split made there get hold
        repaired to 0.15 ns, because their new clock wires are timed unrouted.
@@ -1032,6 +1033,59 @@ times neither, so these cells cannot reach a functional path. Ahead of that repa
 puts a buffer after every driver that passes its capacitance limit in shift, delay cells included,
 because the scan enable tree is constant in functional mode and the functional ECO never sees its
 load.
+
+Tree pin slew
+~~~~~~~~~~~~~
+
+Every pin of every clock tree has a slew figure for its kind, which it must meet at the typical
+corner (typ_1p20V_25C) in every mode. The sign-off command judges the register clock pins alone. The
+project's own clock-slew check judges every tree pin against the table below, in func, shift and
+bist (Ibisbill-SIMRX physical and timing checks, section Clock tree slew). It reads the slow and
+fast corners too, but reports them only.
+
+.. list-table:: Slew figures by kind of tree pin
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Kind of tree pin
+     - Typical
+     - Reason
+   * - Register clock (flop CLK, latch GATE_N)
+     - 150 ps
+     - the sign-off target for clock pins
+   * - SRAM clock (A_CLK, A_BIST_CLK)
+     - 150 ps
+     - the SRAMs hang on the register tree and are held like its registers
+   * - Clock gate input (CLK)
+     - 150 ps
+     - the gate's latch and output stage switch on this edge, and a slow one spreads the insertion
+       delay of the whole gated branch over corners
+   * - Buffer or inverter input
+     - 150 ps
+     - a slow edge inside the tree adds delay that varies with corner and supply noise, and passes
+       it to every branch below
+   * - Clock mux data input (A0, A1)
+     - 150 ps
+     - each input carries a clock in the mode that selects it, so both are judged in every mode
+   * - Input of u_div4_buf, on whose output core_div4 is created
+     - 150 ps
+     - it sets the edge of the divided clock at its source
+   * - Input of the out_clk pad (c2p)
+     - 150 ps
+     - it sets the edge of the forwarded clock, as a buffer input does
+   * - Pad and bond pad pins on a clock port's net
+     - not judged
+     - the SDC's assumed driver sets the slew at a clock input port, and the 10 pF board load sets
+       it at out_clk
+   * - Input pad output (p2c)
+     - not judged
+     - the pad drives the root wire, and the first buffer or mux input on that wire is judged
+   * - Output of a tree cell
+     - not judged
+     - a driver's slew is taken on its lumped load, and every input that it drives is judged
+   * - Antenna diode on a tree net
+     - not judged
+     - the diode has no timing arc, and the other inputs on its net are judged
 
 Trunk rule
 ~~~~~~~~~~

@@ -43,6 +43,7 @@ flow-6's, and so are its figures.
 | Hold, both corners, every mode | no negative slack | +0.052 ns at fast, +0.068 ns at slow (func, bist and shift) | flow-7 |
 | Slew and capacitance | Liberty limits | pass in every mode and corner; the 19 pad pins that face the board are judged by their delay tables' range | flow-7 |
 | Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | 146.3 ps at worst on 9,166 clock pins; core_clk port skew 0.311 ns | flow-7 |
+| Slew at every clock tree pin at typical, every mode | 150 ps at register and SRAM clock pins, clock gate, buffer, inverter and mux inputs, the divided clock's source buffer and the out_clk pad input (specification, section Tree pin slew) | fails: 84 pins over, worst 0.398 ns at the fade logger's record gate input | own clock-slew check of a later commit on flow-7's files |
 | Carrier loop latency in operation | at most 12 core cycles | 10 cycles | own checks of flow-7 |
 | Static IR drop at 1.25 times peak, both workloads | 2% per rail | BIST is the peak (92.8 mW against 69.8 mW functional, pads left out); at 1.25 times it VDD 0.730% and VSS 0.751%, functional 0.790% | own checks of flow-7 |
 | Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 81.3% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS Metal1 rail); BIST 54.4% | own checks of flow-7 on the sign-off command's currents |
@@ -68,7 +69,7 @@ filled GDS and the views, record `r14_final_run_and_antenna_trials.rst`).
 | Run | Verdict |
 |---|---|
 | The sign-off command inside flow-7 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (80 minutes; it wrote a `runs/signoff.csv` equal to the committed one) |
-| Own checks and the view check of flow-7 | all pass: scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock-pin slew, TopMetal2 spacing, static IR, supply EM, loop latency, views |
+| Own checks and the view check of flow-7 | all pass: scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew (then with no figure to judge), TopMetal2 spacing, static IR, supply EM, loop latency, views |
 
 Flow-7 repeats flow-6, the run of 179b1ed that held the fixes of record
 `r13_clock_and_shift_closure.rst` (scan chains start on a flop of the ungated core clock, the ECO
@@ -97,12 +98,14 @@ Weaknesses found and not failing:
 - Setup margin is +0.156 ns at the slow corner and hold +0.052 ns at the fast corner, and the ECO's
   results move by tens of picoseconds with thread count and edit order. Supply EM is 81.3% of the
   derated limit, and the EM check leaves the links inside cell, macro and bond pad pins unjudged.
-- The worst slew on a clock tree pin at typical is 0.398 ns at a clock gate input (the fade
-  logger's record gate), within the kit's limits; the 150 ps target is stated for register clock
-  pins.
 - DRC notes 811 markers of the recommended rule Pad.fR inside the kit's pad cells, not counted.
 - Four `sg13g2_tielo` cells drive nothing (nets `net`, `net1`, `net2`, `net3`).
 - The timing models in the views cover functional mode only.
+
+Flow-7's clock-slew own check had no figure to judge. The check now holds every clock gate, buffer,
+inverter and mux input to the 150 ps of the register clock pins, in every mode, and fails on
+flow-7's files with 84 pins over, the worst being the fade logger's record gate input at 0.398 ns
+at typical. The clock tree must be rebuilt to pass it.
 
 ## Release 1.1
 
