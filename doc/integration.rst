@@ -288,9 +288,11 @@ Register ring
 You configure the chip and read its status and fade log over the ring (ring_clk, ring_frame,
 ring_din, ring_dout). A frame is ring_frame held high for exactly 40 rising edges of ring_clk, and
 ring_dout returns the response to the previous frame during the next one. The frame format, the
-register map with reset values and the outcome of colliding requests are given in the
-Ibisbill-SIMRX interface specification, section Register ring. The ID register at address 0x00 reads
-0x51D0_0501 on this chip, which is built with five subcarriers.
+register map with reset values and the outcome of colliding requests are given in the Ibisbill-SIMRX
+interface specification, section Register ring. The reset values there are those of this chip, which
+is built with five subcarriers. ID at address 0x00 reads 0x51D0_0501, and CONTROL reads 0x1001_1F00
+after reset, with subcarriers 0 to 4 enabled. FREQ_5 to FREQ_7 and SC_STATUS_5 to SC_STATUS_7 are
+not present and read 0.
 
 Memory BIST
 -----------

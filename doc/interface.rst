@@ -5,8 +5,9 @@ You reach Ibisbill-SIMRX through four interfaces. The ADC bus brings samples in 
 The forwarded output bus carries the gain code and the soft decisions out on out_clk. The serial
 register ring at 20 MHz configures the chip and reads its status and fade log. The test pads run
 scan and memory BIST. This document gives the ports of ``simrx_top``, the ring registers and the
-outcome wherever two requests can meet on one address or resource. Figures for N =
-``simrx_pkg::NUM_SUBCARRIERS`` are given for N = 6.
+outcome wherever two requests can meet on one address or resource. The chip is built with N = 5
+subcarriers (``simrx_pkg::NUM_SUBCARRIERS``), and every figure here that depends on N is given for
+that build.
 
 Ports
 -----
@@ -341,7 +342,7 @@ handshake. Unlisted addresses read 0, and writes to read-only or unlisted addres
 Unused bits read 0, and a write stores only the listed fields. A read of an RW register returns the
 ring-side shadow, never the core copy.
 
-.. list-table:: Register map (reset values for N = 6)
+.. list-table:: Register map (reset values for N = 5)
    :header-rows: 1
    :widths: 8 16 10 32 14 20
 
@@ -354,15 +355,16 @@ ring-side shadow, never the core copy.
    * - 0x00
      - ID
      - RO ring
-     - 0x51D0_0000 + (N << 8) + 0x01
-     - 0x51D0_0601
-     - chip and revision
+     - [7:0] revision 0x01, [15:8] N, [31:16] chip 0x51D0
+     - 0x51D0_0501
+     - chip, subcarrier count and revision
    * - 0x01
      - CONTROL
      - RW
      - [0] rx_reset, [15:8] sc_enable, [16] agc_enable, [28:24] manual_gain
-     - 0x1001_3F00
-     - rx_reset stays in the ring domain
+     - 0x1001_1F00
+     - sc_enable resets to 2^N - 1 (0x1F), with every subcarrier enabled. rx_reset stays in the
+       ring domain.
    * - 0x02
      - AGC_THRESHOLD
      - RW
@@ -416,15 +418,15 @@ ring-side shadow, never the core copy.
      - FREQ_k
      - RW
      - [23:0] NCO frequency word of subcarrier k
-     - see below
-     - k < N
+     - see FREQ_k reset values
+     - k < N (FREQ_0 to FREQ_4)
    * - 0x18 + k
      - SC_STATUS_k
      - RO core
      - [0] locked, [1] aligned, [2] inverted, [15:8] weight, [31:16] carrier frequency correction
        bits [23:8]
      - 0
-     - k < N
+     - k < N (SC_STATUS_0 to SC_STATUS_4)
    * - 0x20
      - FADE_ADDR
      - RW ring
@@ -456,39 +458,45 @@ ring-side shadow, never the core copy.
      - none
      - host writes ignored, reads 0
 
-The sc_enable bits and FREQ_k registers for k >= N do not exist (they read 0 with valid = 1 and
-ignore writes), and SC_STATUS_k for k >= N reads 0 with valid = 1.
+Registers and bits of subcarriers k >= N (5 to 7 on this chip) do not exist. FREQ_5 to FREQ_7
+(0x15 to 0x17) and the sc_enable bits [15:13] read 0 with valid = 1 and ignore writes, SC_STATUS_5
+to SC_STATUS_7 (0x1D to 0x1F) read 0 with valid = 1, and the lock and aligned mask bits of those
+subcarriers in STATUS read 0.
 
-.. list-table:: FREQ_k reset values
+Subcarrier k starts at (6 + 5k) MHz. The words of a build with more subcarriers are listed in the
+Ibisbill-SIMRX specification, section Frequency plan.
+
+.. list-table:: FREQ_k reset values (N = 5)
    :header-rows: 1
 
    * - k
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
+     - Address
+     - Frequency (MHz)
+     - Reset value
+   * - 0
+     - 0x10
      - 6
-     - 7
-   * - Frequency (MHz)
-     - 6
+     - 0x000F_5C29
+   * - 1
+     - 0x11
      - 11
+     - 0x001C_28F6
+   * - 2
+     - 0x12
      - 16
+     - 0x0028_F5C3
+   * - 3
+     - 0x13
      - 21
+     - 0x0035_C28F
+   * - 4
+     - 0x14
      - 26
-     - 31
-     - 36
-     - 41
-   * - Word
-     - 0x0F5C29
-     - 0x1C28F6
-     - 0x28F5C3
-     - 0x35C28F
-     - 0x428F5C
-     - 0x4F5C29
-     - 0x5C28F6
-     - 0x68F5C3
+     - 0x0042_8F5C
+   * - 5 to 7
+     - 0x15 to 0x17
+     - none
+     - 0 (not present)
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -2,15 +2,15 @@
 
 `timescale 1ns/1ps
 
-module simrx_ring_host (
+module simrx_ring_host #(
+  parameter logic [31:0] ID_VALUE
+) (
   input  logic rst_n,
   input  logic host_clock,
   input  logic ring_dout,
   output logic ring_frame,
   output logic ring_din
 );
-
-  localparam logic [31:0] ID_VALUE = 32'h51D0_0001 | (32'(simrx_pkg::NUM_SUBCARRIERS) << 8);
 
   // Edges with ring_frame low after a frame, the frame end edge included
   localparam int WRITE_GAP = 1;

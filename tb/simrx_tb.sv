@@ -7,16 +7,58 @@ module simrx_tb;
   import simrx_pkg::*;
 
   localparam int N = NUM_SUBCARRIERS;
-  localparam logic [31:0] ID_VALUE = 32'h51D0_0001 | (32'(N) << 8);
   localparam logic [7:0] ALL_ENABLED = 8'((1 << N) - 1);
-  localparam logic [31:0] CONTROL_RESET = {3'd0, GAIN_RESET, 7'd0, 1'b1, ALL_ENABLED, 8'd0};
-  localparam logic [31:0] LOOP_GAINS_RESET = {16'd0, TIMING_KI_RESET, TIMING_KP_RESET, CARRIER_KI_RESET, CARRIER_KP_RESET};
-  localparam logic [31:0] LOCK_LEVELS_RESET = {7'd0, LOCK_OFF_RESET, 7'd0, LOCK_ON_RESET};
-  localparam logic [31:0] AGC_TARGETS_RESET = {4'd0, LOW_TARGET_RESET, 4'd0, HIGH_TARGET_RESET};
 
-  localparam logic [23:0] FREQ_DEFAULT [8] = '{
-    24'h0F5C29, 24'h1C28F6, 24'h28F5C3, 24'h35C28F, 24'h428F5C, 24'h4F5C29, 24'h5C28F6, 24'h68F5C3
-  };
+  // Register reset values of the built chip (N = 5), typed in from the tables Register map and
+  // FREQ_k reset values of the interface specification, section Register map. The bench takes
+  // every expected register value after reset from here, never from the RTL package.
+  // FADE_DATA_LO has no reset value.
+  function automatic logic [31:0] map_reset(input logic [6:0] address);
+    case (address)
+      7'h00: return 32'h51D0_0501;  // ID
+      7'h01: return 32'h1001_1F00;  // CONTROL
+      7'h02: return 32'h0000_01C0;  // AGC_THRESHOLD
+      7'h03: return 32'h0004_0040;  // AGC_TARGETS
+      7'h04: return 32'h0000_000F;  // AGC_DECAY
+      7'h05: return 32'h0000_F748;  // LOOP_GAINS
+      7'h06: return 32'h0060_00A0;  // LOCK_LEVELS
+      7'h07: return 32'h1000_0001;  // STATUS, once configured
+      7'h08: return 32'h0000_0000;  // AGC_STATUS
+      7'h09: return 32'h0000_0000;  // SYMBOLS
+      7'h10: return 32'h000F_5C29;  // FREQ_0
+      7'h11: return 32'h001C_28F6;  // FREQ_1
+      7'h12: return 32'h0028_F5C3;  // FREQ_2
+      7'h13: return 32'h0035_C28F;  // FREQ_3
+      7'h14: return 32'h0042_8F5C;  // FREQ_4
+      7'h15, 7'h16, 7'h17: return 32'h0000_0000;  // FREQ_5 to FREQ_7, not present
+      7'h18, 7'h19, 7'h1A, 7'h1B, 7'h1C: return 32'h0000_0000;  // SC_STATUS_0 to SC_STATUS_4
+      7'h1D, 7'h1E, 7'h1F: return 32'h0000_0000;  // SC_STATUS_5 to SC_STATUS_7, not present
+      7'h20: return 32'h0000_0000;  // FADE_ADDR
+      7'h22: return 32'h0000_0000;  // FADE_DATA_HI
+      7'h23: return 32'h0000_0000;  // FADE_WPTR
+      7'h7F: return 32'h0000_0000;  // CONFIG_DONE
+      default: return 32'h0000_0000;  // unlisted
+    endcase
+  endfunction
+
+  // Addresses that the map lists, and those read from the core through the handshake (RO core)
+  function automatic bit map_listed(input logic [6:0] address);
+    return address inside {[7'h00:7'h09], [7'h10:7'h23], 7'h7F};
+  endfunction
+
+  function automatic bit map_core_side(input logic [6:0] address);
+    return address inside {7'h07, 7'h08, 7'h09, [7'h18:7'h1F], 7'h21, 7'h23};
+  endfunction
+
+  localparam logic [6:0] FADE_DATA_LO_ADDRESS = 7'h21;
+
+  function automatic logic [23:0] freq_reset(input int k);
+    return 24'(map_reset(7'h10 + 7'(k)));
+  endfunction
+
+  localparam logic [31:0] ID_VALUE = map_reset(7'h00);
+  localparam logic [31:0] CONTROL_RESET = map_reset(7'h01);
+  localparam logic [31:0] LOCK_LEVELS_RESET = map_reset(7'h06);
 
   localparam int MAX_BITS = 1 << 16;
 
@@ -93,7 +135,9 @@ module simrx_tb;
   // Shift ring frames on core_clk in test mode, as the chip does
   wire host_clock = test_mode ? core_clk : ring_clk;
 
-  simrx_ring_host ring (
+  simrx_ring_host #(
+    .ID_VALUE (ID_VALUE)
+  ) ring (
     .rst_n      (rst_n),
     .host_clock (host_clock),
     .ring_dout  (ring_dout),
@@ -500,7 +544,7 @@ module simrx_tb;
     rst_n = 1'b1;
     control_value = CONTROL_RESET;
     for (int k = 0; k < N; k++)
-      freq_value[k] = FREQ_DEFAULT[k];
+      freq_value[k] = freq_reset(k);
   endtask
 
   // Wait until the ring leaves reset and sits ready for a frame at the fourth edge
@@ -775,7 +819,7 @@ module simrx_tb;
       ring.read(ADDR_SC_STATUS + 7'(k), sc_status);
       inverted_seen[k] = sc_status[2];
       correction = int'($signed(sc_status[31:16]));
-      offset = int'(freq_value[k]) - int'(FREQ_DEFAULT[k]);
+      offset = int'(freq_value[k]) - int'(freq_reset(k));
       expected_correction = int'($floor((carrier_offset_hz[k] * 16777216.0 / 100.0e6 - offset) / 256.0));
       note($sformatf("%s: SC_STATUS_%0d %08h (correction %0d, expected %0d)",
                      what, k, sc_status, correction, expected_correction));
@@ -1146,7 +1190,7 @@ module simrx_tb;
       fail($sformatf("agc_steady: %0d over-range samples", adc.ovr_count));
     if (monitor.gain_steps != steps_before || gain !== gain_before)
       fail($sformatf("agc_steady: %0d gain steps after settling at %0d, now %0d", monitor.gain_steps - steps_before, gain_before, gain));
-    if (agc_status[27:16] != 12'd0 || agc_status[11:0] >= 12'(HIGH_TARGET_RESET))
+    if (agc_status[27:16] != 12'd0 || agc_status[11:0] >= 12'(map_reset(7'h03)))
       fail($sformatf("agc_steady: AGC_STATUS %08h in the settled state", agc_status));
     check_gain_steps("agc_steady", 0, SURGE_STEP_TOLERANCE);
     if (adc.peak < 399 || adc.peak > 447)
@@ -1279,25 +1323,6 @@ module simrx_tb;
     endcase
   endfunction
 
-  function automatic logic [31:0] reset_value(input logic [6:0] address);
-    case (address)
-      ADDR_ID:            return ID_VALUE;
-      ADDR_CONTROL:       return CONTROL_RESET;
-      ADDR_AGC_THRESHOLD: return 32'(NFS_THRESHOLD_RESET);
-      ADDR_AGC_TARGETS:   return AGC_TARGETS_RESET;
-      ADDR_AGC_DECAY:     return 32'(DECAY_RESET);
-      ADDR_LOOP_GAINS:    return LOOP_GAINS_RESET;
-      ADDR_LOCK_LEVELS:   return LOCK_LEVELS_RESET;
-      default:            return (address >= ADDR_FREQ_BASE && address < ADDR_FREQ_BASE + 7'(N)) ?
-                                 {8'd0, FREQ_DEFAULT[3'(address - ADDR_FREQ_BASE)]} : 32'd0;
-    endcase
-  endfunction
-
-  function automatic bit is_shadow(input logic [6:0] address);
-    return (address >= ADDR_CONTROL && address <= ADDR_LOCK_LEVELS) ||
-           (address >= ADDR_FREQ_BASE && address < ADDR_FREQ_BASE + 7'(N));
-  endfunction
-
   // Every address that the map leaves out
   function automatic bit is_unlisted(input logic [6:0] address);
     return !(address <= ADDR_SYMBOLS || (address >= ADDR_FREQ_BASE && address < ADDR_FREQ_BASE + 7'(N)) ||
@@ -1358,6 +1383,60 @@ module simrx_tb;
     write_control(CONTROL_RESET);
   endtask
 
+  // Read every address of the register map right after rst_n and compare it with map_reset.
+  // The core registers are read as soon as config_loaded is seen, before the AGC's first step
+  // up after 16 quiet windows could change STATUS. FADE_DATA_LO has no reset value and is only
+  // checked for a valid answer, and the unlisted addresses come last.
+  task automatic check_register_map();
+    logic [6:0] address;
+    int errors_before;
+    int reads;
+
+    errors_before = ring.errors;
+    reads = 0;
+    rst_n = 1'b0;
+    #(300.0);
+    rst_n = 1'b1;
+    wait_ring_ready();
+
+    // Read the ring-side registers
+    note("ring: register map after rst_n, ring-side registers");
+    for (int a = 0; a < 128; a++) begin
+      address = 7'(a);
+      if (map_listed(address) && !map_core_side(address)) begin
+        ring.expect_read(address, map_reset(address), "reset value");
+        reads = reads + 1;
+      end
+    end
+
+    // Read the core registers once configured
+    wait_core_ready("register map");
+    note("ring: register map after rst_n, core registers");
+    for (int a = 0; a < 128; a++) begin
+      address = 7'(a);
+      if (map_core_side(address) && address != FADE_DATA_LO_ADDRESS) begin
+        ring.expect_read(address, map_reset(address), "reset value");
+        reads = reads + 1;
+      end
+    end
+    ring.transfer(1'b0, FADE_DATA_LO_ADDRESS, 32'd0, 1'b0, 1'b0, 32'd0, "FADE_DATA_LO");
+    reads = reads + 1;
+
+    // Read the unlisted addresses
+    note("ring: register map after rst_n, unlisted addresses");
+    for (int a = 0; a < 128; a++) begin
+      address = 7'(a);
+      if (!map_listed(address)) begin
+        ring.expect_read(address, map_reset(address), "unlisted address");
+        reads = reads + 1;
+      end
+    end
+    ring.flush();
+
+    note($sformatf("ring: register map read at %0d addresses, %0d differ from the reset values",
+                   reads, ring.errors - errors_before));
+  endtask
+
   // Register ring: defaults, read-back, read-only registers, reset reads, bad frames, fade log
   task automatic run_ring();
     logic [31:0] value;
@@ -1369,27 +1448,12 @@ module simrx_tb;
     string answer;
 
     load_case(case_or("workload"));
-    rst_n = 1'b0;
-    #(300.0);
-    rst_n = 1'b1;
-    wait_ring_ready();
+    check_register_map();
 
-    // Check the reset value of every ring-side register and the first core answers
-    note("ring: reset values");
-    for (int a = 0; a < 128; a++) begin
-      address = 7'(a);
-      if (is_shadow(address) || address == ADDR_ID || address == ADDR_FADE_ADDR || address == ADDR_FADE_DATA_HI)
-        ring.expect_read(address, reset_value(address), "reset value");
-    end
-    for (int i = 0; i < UNLISTED_COUNT; i++)
-      ring.expect_read(unlisted_address(i), 32'd0, "unlisted address");
+    // Reset again, because the FADE_DATA_LO read has loaded FADE_DATA_HI
+    pulse_rst_n(300.0);
+    wait_ring_ready();
     wait_core_ready("ring");
-    ring.expect_read(ADDR_STATUS, 32'h1000_0001, "STATUS once configured");
-    ring.expect_read(ADDR_AGC_STATUS, 32'd0, "AGC_STATUS before the first window");
-    ring.expect_read(ADDR_SYMBOLS, 32'd0, "SYMBOLS before any lock");
-    ring.expect_read(ADDR_FADE_WPTR, 32'd0, "FADE_WPTR before the first record");
-    for (int k = 0; k < N; k++)
-      ring.expect_read(ADDR_SC_STATUS + 7'(k), 32'd0, "SC_STATUS before any signal");
     ring.flush();
     adc.start();
 
@@ -1410,8 +1474,8 @@ module simrx_tb;
         ring.write(address, pattern);
         ring.expect_read(address, pattern & field_mask(address), "read-back");
       end
-      ring.write(address, reset_value(address));
-      ring.expect_read(address, reset_value(address), "restored");
+      ring.write(address, map_reset(address));
+      ring.expect_read(address, map_reset(address), "restored");
     end
 
     check_agc_resume();
@@ -1434,7 +1498,7 @@ module simrx_tb;
     for (int a = 1; a < 128; a++) begin
       address = 7'(a);
       if (field_mask(address) != 32'd0)
-        ring.expect_read(address, reset_value(address), "shadow after writes elsewhere");
+        ring.expect_read(address, map_reset(address), "shadow after writes elsewhere");
     end
     ring.read(ADDR_FADE_WPTR, value);
     if (value !== pointer_before && value !== pointer_before + 32'd1)
@@ -1518,7 +1582,7 @@ module simrx_tb;
   // Program frequency offsets that every subcarrier must carry through a core reset
   task automatic program_offsets(input int sign);
     for (int k = 0; k < N; k++)
-      write_freq(k, FREQ_DEFAULT[k] + 24'((k % 2 == 0) ? sign * FREQ_OFFSET : -sign * FREQ_OFFSET));
+      write_freq(k, freq_reset(k) + 24'((k % 2 == 0) ? sign * FREQ_OFFSET : -sign * FREQ_OFFSET));
   endtask
 
   // Check that every shadow holds what the bench wrote last
@@ -1581,7 +1645,7 @@ module simrx_tb;
       end
     join
     ring.expect_read(ADDR_CONTROL, CONTROL_RESET, "CONTROL after rst_n");
-    ring.expect_read(ADDR_FREQ_BASE, {8'd0, FREQ_DEFAULT[0]}, "FREQ_0 after rst_n");
+    ring.expect_read(ADDR_FREQ_BASE, {8'd0, freq_reset(0)}, "FREQ_0 after rst_n");
     ring.flush();
     configure_case();
     check_recovery("resets: after rst_n", 1'b1);
@@ -1633,12 +1697,12 @@ module simrx_tb;
 
     // rst_n in each ring cycle of a shadow transfer
     for (int d = 0; d <= TRANSFER_EDGES; d++) begin
-      write_freq(0, FREQ_DEFAULT[0] + 24'(FREQ_OFFSET));
+      write_freq(0, freq_reset(0) + 24'(FREQ_OFFSET));
       repeat (d) @(posedge ring_clk);
       #(random_range(1, 49) * 1.0);
       pulse_rst_n(200.0);
       wait_ring_ready();
-      ring.expect_read(ADDR_FREQ_BASE, {8'd0, FREQ_DEFAULT[0]}, "FREQ_0 after rst_n in a transfer");
+      ring.expect_read(ADDR_FREQ_BASE, {8'd0, freq_reset(0)}, "FREQ_0 after rst_n in a transfer");
       ring.flush();
       wait_core_ready($sformatf("resets_transfer: rst_n %0d edges into a transfer", d));
     end
@@ -1743,7 +1807,7 @@ module simrx_tb;
     weight_check = 1'b0;
     control_value = CONTROL_RESET;
     for (int k = 0; k < N; k++)
-      freq_value[k] = FREQ_DEFAULT[k];
+      freq_value[k] = freq_reset(k);
     #1;
     note($sformatf("test %s, core_clk %0.4f ns, seed %0d", test, period_ns, seed));
     case (test)
