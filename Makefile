@@ -173,10 +173,19 @@ POWER_ODB ?= $(FLOW_BUILD)/finish/finish.odb
 PHYSCHK ?= build/physchk
 OWN_CHECKS := scan-sim bist-sim four-state check-pinout check-utilization check-clock-trunks check-routing-layers \
   check-clock-slew check-tm2-spacing check-static-ir check-supply-em check-loop-latency
-.PHONY: own-checks bist-activity density-map check-routing-layers-bad $(OWN_CHECKS)
+.PHONY: own-checks bist-activity density-map check-routing-layers-bad check-antenna-strict check-antenna-strict-bad \
+  $(OWN_CHECKS)
 
+# The antenna check takes about 25 minutes, so it runs in the background beside the others
+ANTENNA_LOG := $(PHYSCHK)/antenna_strict.log
 own-checks:
+	mkdir -p $(PHYSCHK)
+	$(MAKE) --no-print-directory check-antenna-strict >$(ANTENNA_LOG) 2>&1 & antenna=$$!; \
+	echo "check-antenna-strict started in the background, log $(ANTENNA_LOG)"; \
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	echo "waiting for check-antenna-strict"; \
+	wait $$antenna || failed="$$failed check-antenna-strict"; \
+	cat $(ANTENNA_LOG); \
 	echo "own checks failed:$${failed:- none}"; [ -z "$$failed" ]
 
 scan-sim:
@@ -229,6 +238,25 @@ density-map:
 
 check-loop-latency:
 	CHECK_OUT=$(PHYSCHK)/latency $(PYTHON) scripts/check_loop_latency.py
+
+# Stricter antenna deck on the final GDS
+ANTENNA_GDS ?= $(FINISH)
+ANTENNA_THREADS ?= 4
+check-antenna-strict:
+	CHECK_GDS=$(ANTENNA_GDS) CHECK_THREADS=$(ANTENNA_THREADS) CHECK_OUT=$(PHYSCHK)/antenna \
+	  $(PYTHON) scripts/check_antenna_strict.py
+
+# The antenna check on a layout with known long nets, where it must fail with their count
+# Release 1.1's final GDS has 7 gates over the limit.
+ANTENNA_BAD_GDS ?=
+ANTENNA_BAD_GATES ?= 7
+ANTENNA_BAD := build/checks/antenna_bad
+check-antenna-strict-bad:
+	@test -n "$(ANTENNA_BAD_GDS)" || { echo "FAIL antenna_strict_bad: give the layout as ANTENNA_BAD_GDS"; exit 1; }
+	mkdir -p $(ANTENNA_BAD)
+	! CHECK_GDS=$(ANTENNA_BAD_GDS) CHECK_THREADS=$(ANTENNA_THREADS) CHECK_OUT=$(ANTENNA_BAD) \
+	  $(PYTHON) scripts/check_antenna_strict.py | tee $(ANTENNA_BAD)/check.log
+	grep -q '^FAIL antenna_strict: $(ANTENNA_BAD_GATES) gates over 200 ' $(ANTENNA_BAD)/check.log
 
 # Whole sign-off from a clean checkout: the flow to GDS and the views, the command, then the own checks and the view check
 .PHONY: signoff

@@ -29,9 +29,15 @@ sign-off run's outputs.
    * - ``CHECK_ACTIVITY``
      - none (vectorless BIST estimate)
      - static IR
+   * - ``CHECK_GDS``
+     - ``build/flow/finish/simrx_top.gds``
+     - stricter antenna deck
+   * - ``CHECK_THREADS``
+     - 4 (at most 4)
+     - stricter antenna deck
    * - ``CHECK_OUT``
      - ``build/physchk/...``
-     - static IR, loop latency
+     - static IR, loop latency, stricter antenna deck
 
 ``CHECK_SPEF=placement`` estimates parasitics from placement instead. It serves only while no
 extracted layout exists, and the script then prints a note.
@@ -276,6 +282,70 @@ alone::
 
 scripts/check_floorplan.tcl reads the routed wires through the same procedure
 (scripts/lib/routed_layers.tcl), so its layer test also holds on a routed database.
+
+Stricter antenna deck
+---------------------
+
+The sign-off command runs the kit's antenna deck, which counts a net as protected as soon as any
+diffusion joins it, on whatever layer that happens. A gate whose driver is reached only through an
+upper metal therefore passes, although the lower metals charge that gate before the driver is
+joined to it.
+
+``make check-antenna-strict`` runs scripts/check_antenna_strict.py on the final GDS with seal ring
+and fill (``CHECK_GDS``, top cell simrx_top). The script writes a stricter copy of the kit's
+rule_decks/antenna.drc to build/physchk/antenna/ with the three edits that the sign-off command's
+closing help gives for ihp-sg13g2, and points the copy's ``script_dir`` at the kit, where the deck
+finds its rule values. In the copy, the metal of a layer counts toward a net's ratio unless
+diffusion of more than 0.16 um2 (a diode or a driving transistor) already joins the net through that
+layer or the ones below it, and the deck's limit for protected gates (Ant.e) never applies. Every
+gate must stay below the kit's cumulative ratio of 200 (Ant.b) on every metal, and no marker of any
+other antenna rule may appear.
+
+The kit's deck is never copied into the repository. After the edits, the script looks for each
+edited text in the copy and for the two texts that the edits replace. A kit deck that one of the
+edits no longer matches therefore fails the check, instead of running with the kit's laxer rule.
+
+The deck marks every gate polygon of a failing net. The script counts the polygons of one net that
+lie within 3 um of each other as one gate, since a cell input has one polygon under each of its two
+transistors. It lists each gate, worst first, with its cumulative ratio on the highest metal, the
+first and last Ant.b category that it fails, the centre of its polygons and the instance under it,
+which it reads from the DEF beside the GDS (``CHECK_DEF``). Markers of other categories are listed
+with their location, and those of the via rule (Ant.d) with their ratio.
+
+The figures are ``antenna_gates_over_200``, ``antenna_gates_over_220`` and
+``antenna_worst_ratio``. Besides any marker, the check fails when the GDS, the kit's deck or the
+report is missing, when an edit did not apply, when KLayout ends with a non-zero code, prints an
+error or runs longer than ``CHECK_TIMEOUT_MIN`` (120 minutes), and when the report has another top cell, lacks an Ant.b
+category, judges one at a ratio other than 200, or holds a value that the script cannot read.
+
+KLayout runs in batch on ``CHECK_THREADS`` threads, 4 by default. Most of the run is the deck's
+evaluation of the nets layer by layer, which uses one thread, so on release 1.1's final GDS the check
+took 23.2 minutes on 4 threads and 22.0 on one. The filled GDS is judged rather than the sealed GDS
+before fill, because it is the layout that is handed off. Its fill lies on the filler datatypes,
+which the deck does not read, so it costs only reading time.
+
+``make own-checks`` starts this check in the background before the other checks and writes its
+output to build/physchk/antenna_strict.log. After the last of the other checks it waits for it,
+prints the log, and names it in the closing ``own checks failed:`` line when it failed.
+
+``make check-antenna-strict-bad ANTENNA_BAD_GDS=<GDS>`` shows the check failing. The check must fail
+on the given layout with ``ANTENNA_BAD_GATES`` gates over 200, by default 7, the count of release
+1.1's final GDS (build/flow/finish/simrx_top.gds of run flow-7). On that GDS it ended with::
+
+  ratio   257.5  Ant.b_Metal3 to Ant.b_TopMetal2  at (1481.18, 1137.00) um  u_core.u_fade_log.u_macro
+  ratio   247.3  Ant.b_Metal3 to Ant.b_TopMetal2  at (2412.96, 1363.18) um  u_core.g_align[3].u_align.u_macro
+  ratio   247.1  Ant.b_Metal3 to Ant.b_TopMetal2  at (2120.32, 1137.00) um  u_core.g_align[4].u_align.u_macro
+  ratio   203.3  Ant.b_Metal4 to Ant.b_TopMetal2  at (2567.16, 1329.58) um  u_core.g_align[3].u_align.u_macro
+  ratio   202.5  Ant.b_Metal3 to Ant.b_TopMetal2  at (2011.84, 1329.58) um  u_core.g_align[2].u_align.u_macro
+  ratio   201.9  Ant.b_Metal3 to Ant.b_TopMetal2  at (2428.26, 1333.82) um  u_core.g_align[3].u_align.u_macro
+  ratio   200.1  Ant.b_Metal4 to Ant.b_TopMetal2  at (1274.55, 1033.81) um  u_core._28_
+  FIGURE antenna_gates_over_200 7
+  FIGURE antenna_gates_over_220 3
+  FIGURE antenna_worst_ratio 257.5
+  FAIL antenna_strict: 7 gates over 200 (3 over 220), worst 257.5 at u_core.u_fade_log.u_macro, 0 other markers, in <GDS>
+
+Six of the gates are SRAM inputs, and u_core._28_ is a logic cell (sg13g2_o21ai_1) that drives a
+register of the fade log's read data.
 
 Hand-off views
 --------------

@@ -54,6 +54,7 @@ flow-6's, and so are its figures.
 | Pinout against the previous part | equal | all 63 pads in order and cell | own checks of flow-7 |
 | Utilization | 52% start, at most 62% | 57.61% | own checks of flow-7 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest pair 5.00 um apart | own checks of flow-7 |
+| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | not yet run on a layout after release 1.1; on release 1.1's final GDS the check fails with 7 gates over 200, 3 of them over 220, worst 257.5 at `u_core.u_fade_log.u_macro` | `make check-antenna-strict-bad` on flow-7's final GDS (23.2 minutes on 4 threads) |
 | Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-7 |
 | DRC with density, LVS | clean | DRC counts no marker (811 Pad.fR markers inside the pad cells noted, not counted); LVS clean | flow-7 |
 | Power, functional workload (slow corner) | input to IR and EM | 73.8 mW (69.8 mW without pads) | flow-7 |
@@ -83,13 +84,14 @@ Weaknesses found and not failing:
 
 - Mutants that survive the all draw (6, 12 and 29) change no output in any traced run; 12 is
   logically equivalent.
-- The kit's stricter antenna deck (only diode cells counted as protection) finds 7 gates over the
-  ratio of 200 (200.1 to 257.5) in flow-6's GDS, which flow-7 repeats, three of them over 220. Six
-  are SRAM input gates in the lower SRAM row (the fade log's and those of alignment buffers 2, 3 and
-  4), whose nets the router's antenna check passes because it judges them by the gate area in the
-  SRAM abstracts. One is a logic gate at 200.1. In trial antenna-1 a diode beside every SRAM input
-  and every gate that an SRAM drives cleared all seven, but the diodes are not in the flow (record
-  `r14_final_run_and_antenna_trials.rst`). The kit's own deck, in the sign-off command, passes.
+- The stricter copy of the kit's antenna deck (see the antenna row of the targets) finds 7 gates
+  over the ratio of 200 (200.1 to 257.5) in flow-6's GDS, which flow-7 repeats, three of them over
+  220. Six are SRAM input gates in the lower SRAM row (the fade log's and those of alignment buffers
+  2, 3 and 4), whose nets the router's antenna check passes because it judges them by the gate area
+  in the SRAM abstracts. One is a logic gate at 200.1. In trial antenna-1 a diode beside every SRAM
+  input and every gate that an SRAM drives cleared all seven, but the diodes are not in the flow
+  (record `r14_final_run_and_antenna_trials.rst`). The kit's own deck, in the sign-off command,
+  passes. The own check `make check-antenna-strict`, added after release 1.1, fails on these gates.
 - The ECO judges an upsized clock leaf driver on the wire that it had before, and then routes the
   net again. Trial antenna-1 (6 threads, with the diodes) left 11 clock pins at 186.1 ps at typical
   that way, on the same leaf net that flow-5 missed. Flow-6 and flow-7 split that net, and pass, but
@@ -173,7 +175,7 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 | `make bench` | The bench under sign-off |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
 | `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 78 minutes to the GDS and the views, 181 minutes in all here on 8 threads (run flow-7) |
-| `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents |
+| `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, about 23 minutes) in the background beside them |
 | `make views`, `make check-views` | The hand-off views, and reading them back |
 | `make picture`, `make density-map` | The layout pictures in `runs/`, and a placement density map |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
