@@ -98,9 +98,12 @@ $(ROUTE_GLOBAL): $(SHIFT_HOLD) flow/route_global.tcl $(SDC) $(BACKEND)
 $(ROUTE_DETAIL): $(ROUTE_GLOBAL) flow/route_detail.tcl $(BACKEND)
 	$(call run_openroad,route_detail)
 
-# Last repairs on the routed database, then hold in scan shift in a session of its own
-$(ECO): $(ROUTE_DETAIL) flow/eco.tcl flow/eco_shift.tcl $(SDC) $(BACKEND)
+# Last repairs on the routed database, twice more on the wires they leave, then hold in scan shift, each in a
+# session of its own
+$(ECO): $(ROUTE_DETAIL) flow/eco.tcl flow/eco_routed.tcl flow/eco_shift.tcl $(SDC) $(BACKEND)
 	$(call run_openroad,eco)
+	$(OPENROAD) -no_init -exit -log $(FLOW_BUILD)/eco/eco_routed.log flow/eco_routed.tcl
+	$(OPENROAD) -no_init -exit -log $(FLOW_BUILD)/eco/eco_routed_again.log flow/eco_routed.tcl
 	$(OPENROAD) -no_init -exit -log $(FLOW_BUILD)/eco/eco_shift.log flow/eco_shift.tcl
 
 # Fillers, GDS with seal ring and metal fill

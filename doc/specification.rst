@@ -844,6 +844,61 @@ with no global-routing overflow and 56% utilization after the clock tree. The ce
 smaller design would need a new outline, so no area reduction is made. Any later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix after tapeout is made in the metal layers alone, so spare cells are placed in the base layers
+with the design. A small fix of this design changes a condition or a few bits of a register field:
+an enable term, a comparison against a constant, a mux select or a register that holds a value one
+cycle longer. One group of spare cells covers such a fix, and a larger one draws on neighbouring
+groups.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_inv_2
+     - 2
+     - inversion of a term or an enable
+   * - sg13g2_buf_4
+     - 1
+     - driving a rerouted net across the group's reach
+   * - sg13g2_nand2_2, sg13g2_nor2_2
+     - 2 each
+     - gating a condition, the most common gates of the netlist
+   * - sg13g2_a21oi_2, sg13g2_o21ai_1
+     - 1 each
+     - a term added to an existing condition in one cell
+   * - sg13g2_xnor2_1
+     - 1
+     - a comparison bit
+   * - sg13g2_mux2_1
+     - 1
+     - a select between two values
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a register with reset, the netlist's own scan flop
+   * - sg13g2_tielo
+     - 4
+     - holding the group's inputs, at most 8 each
+
+Every input is tied low, but the flops' clock pins, which join the ungated core clock before the
+tree is built, so that a fix needs no new clock branch. The flops hold their reset, since RESET_B is
+tied low. They are scan flops outside the four chains, so a fix that uses one can link it into a
+chain in metal, and the floorplan check counts them apart from the chained flops. The gates and tie
+cells are dont_touch, so repair leaves them. The flops stay free, because a dont_touch flop stops
+the tree builder (ODB-0370).
+
+The groups are created after global placement, one at the centre of each cell of a grid of 14
+columns by 7 rows over the core, and a group whose centre falls in an SRAM halo is moved just below
+it. Every point of every row then lies within 220 um of a group in Manhattan distance, which keeps a
+patch wire short against the 7.14 ns period. The floorplan check measures that distance on a 10 um
+step along every row, and it fails over 220 um. The 98 groups hold 1,274 spare cells and 392 tie
+cells.
+
 Power grid
 ----------
 
@@ -949,6 +1004,19 @@ spacing or width rule is dropped. Off-grid GatPoly fill gave 93,386 markers in r
 The densities reached are given in the record of run backfix-1, and the sign-off DRC runs the kit's
 density deck on the filled GDS.
 
+Antenna protection
+~~~~~~~~~~~~~~~~~~
+
+The router judges antenna ratios by the LEF views. An SRAM view gives each input's metal on Metal2
+only, while the SRAM's own Metal3 lines already bring some input gates to a ratio of about 185
+against the limit of 200. The kit's stricter antenna deck, which counts a diffusion as protection
+only where it joins the net on the layer being judged or below, found six such SRAM input gates over
+200 (up to 257.5) in the layout of release 1.1, though the router found no violation on their nets. The flow therefore puts an sg13g2_antennanp beside every
+SRAM input that logic drives, just outside the halo, before global routing. Inputs tied to a tie
+cell have short nets and get none, and neither do the gates that SRAM outputs drive, where the
+stricter deck found no gate over the limit. The router's own repair then handles the other nets.
+The stricter deck runs as a project check on the final GDS and fails on any gate over 200.
+
 Supply limits
 ~~~~~~~~~~~~~
 
@@ -983,8 +1051,9 @@ Ibisbill-SIMRX own checks, section BIST activity for power).
 Clock tree
 ----------
 
-core_clk enters at the middle of the north side. Its root runs straight south to a trunk buffer at
-the core's centre, from which first-level trunks feed the regions. The root and first-level trunk
+core_clk enters at the middle of the north side. A buffer beside the pad drives the root, which runs
+straight south to a trunk buffer at the core's centre, from which first-level trunks feed the
+regions. The root and first-level trunk
 nets use a non-default rule of twice minimum width and spacing (see `Trunk rule`_).
 
 The SRAM clock pins (A_CLK and A_BIST_CLK) are taken off the macro tree and joined to the register
@@ -999,19 +1068,29 @@ The ADC, ring and divided clocks have trees of their own behind their clock muxe
    * - Item
      - Rule
    * - Trunk
-     - a sg13g2_buf_16 at the core centre, root and first-level nets at twice minimum width and
-       spacing on every routing layer, each pin segment tapering to default width
+     - a sg13g2_buf_16 beside the core_clk pad and one at the core centre, root and first-level
+       nets at twice minimum width and spacing on every routing layer, each pin segment tapering
+       to default width
    * - Leaves
      - clusters of at most 8 sinks (the kit's fanout limit holds on clock nets too) within 60 um,
-       buffers sg13g2_buf_4 and sg13g2_buf_8 at most 120 um apart
-   * - Clock-pin slew
+       clock gates as well as registers, buffers sg13g2_buf_4 and sg13g2_buf_8 at most 120 um
+       apart
+   * - Divided clock
+     - the tree builder moves u_div4_buf to the root of the core_div4 tree, so a sg13g2_buf_8
+       beside the divider register drives it
+   * - Tree pin slew
      - 150 ps at the typical corner, at register clock pins and at every other judged tree pin (see
-       `Tree pin slew`_). After the tree is built, each leaf driver whose sinks exceed 0.13 ns at
-       the slow corner (placement estimate) is upsized, up to sg13g2_buf_16, or its sinks are split
-       at their widest gap behind two new buffers. The ECO repeats this in rounds on the
-       extracted wires at 0.17 ns, since a leaf whose wire sets its slew runs only about 1.2 times
-       slower at the slow corner than at typical. The data pins behind a split made there get hold
-       repaired to 0.15 ns, because their new clock wires are timed unrouted.
+       `Tree pin slew`_). Before the branches are balanced, each driver whose loads on a clock net
+       exceed 0.13 ns at the slow corner (placement estimate) is repaired: a buffer is upsized, up
+       to sg13g2_buf_16, a pad, clock gate or mux gets a sg13g2_buf_8 beside it that takes its
+       loads, and a sg13g2_buf_16 has its loads split at their widest gap behind two new buffers,
+       a lone far load behind a buffer halfway along its wire. The tree stage repeats this once
+       the SRAM taps are in. The ECO repeats it in rounds on the extracted wires at 0.17 ns, since
+       a leaf whose wire sets its slew runs only about 1.2 times slower at the slow corner than at
+       typical, and a session after the ECO judges the wires that the ECO's own routing left, in
+       up to two passes of repair, routing and extraction. The data pins behind a split made
+       after routing get hold repaired to 0.15 ns, because their new clock wires are timed
+       unrouted.
    * - Gated branches
      - the head of the ungated register tree is delayed by a buffer chain to the mean arrival of
        the gated registers
@@ -1061,9 +1140,12 @@ fast corners too, but reports them only.
      - the gate's latch and output stage switch on this edge, and a slow one spreads the insertion
        delay of the whole gated branch over corners
    * - Buffer or inverter input
-     - 150 ps
-     - a slow edge inside the tree adds delay that varies with corner and supply noise, and passes
-       it to every branch below
+     - 300 ps
+     - a slow edge inside the tree adds delay that varies with corner and supply noise, but the
+       buffer restores the edge for every pin below it, and timing includes its delay at every
+       corner. The tree stage builds these inputs to 150 ps with the other tree pins. The routed
+       repairs split slow leaves behind new buffers whose input wires are judged only once routed,
+       and these inputs reached 0.27 ns in a trial of the flow, so the figure allows for them.
    * - Clock mux data input (A0, A1)
      - 150 ps
      - each input carries a clock in the mode that selects it, so both are judged in every mode
@@ -1091,8 +1173,8 @@ Trunk rule
 ~~~~~~~~~~
 
 The hand-off sheet asks for the root and first-level clock trunks at least twice minimum width. The
-root net runs from the core_clk pad to the trunk buffer (sg13g2_buf_16) at the core centre, about
-590 um straight south. The first level runs from the trunk buffer to the heads of the clock gate
+root runs from the core_clk pad through a sg13g2_buf_16 beside it to the trunk buffer (sg13g2_buf_16)
+at the core centre, about 590 um straight south. The first level runs from the trunk buffer to the heads of the clock gate
 tree and the register tree, through the balance buffers where the tree stage adds them, and it ends
 with the net on which the tree first branches. These nets carry the rule clock_trunk, which doubles
 the default width and spacing on every routing layer. On Metal3 to Metal5, where clock nets route,

@@ -19,29 +19,55 @@ foreach inst [$block getInsts] {
 }
 puts "took the clock pins of [llength $macros] SRAMs off the core clock"
 
-# Drive the core clock from a trunk buffer at the core centre
-# The pad sits at the middle of the north edge, so the root net runs straight south to it. The trunk buffer is a
-# size that the tree builder does not use, because it skips any net that already holds one of its own buffers.
+# Drive the core clock from a buffer beside its pad and a trunk buffer at the core centre
+# The pad sits at the middle of the north edge, so the root line runs straight south to the trunk buffer. The pad
+# alone gave 0.22 ns of slew at the far end at the typical corner, so a buffer beside it drives the line. Both are
+# a size that the tree builder does not use, because it skips any net that already holds one of its own buffers.
 set core [$block getCoreArea]
 set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 set centre_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
-set root_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-set loads [lsearch -all -inline -not -exact [$root_net getITerms] [[$block findInst u_pad_core_clk] findITerm p2c]]
-set trunk [add_buffer $clock_trunk_buffer clock_trunk $root_net $loads $centre_x $centre_y]
+set pad_output [[$block findInst u_pad_core_clk] findITerm p2c]
+set root_net [$pad_output getNet]
+lassign [$pad_output getAvgXY] found pad_x pad_y
+set loads [lsearch -all -inline -not -exact [$root_net getITerms] $pad_output]
+set root_buffer [add_buffer $clock_trunk_buffer clock_root $root_net $loads [microns $pad_x] [microns $pad_y]]
+set root_line [[$root_buffer findITerm X] getNet]
+set trunk [add_buffer $clock_trunk_buffer clock_trunk $root_line $loads $centre_x $centre_y]
 set trunk_net [[$trunk findITerm X] getNet]
-puts [format "trunk buffer at (%.1f, %.1f) drives %d loads" $centre_x $centre_y [llength $loads]]
+puts [format "root buffer beside the pad, trunk buffer at (%.1f, %.1f) drives %d loads" $centre_x $centre_y \
+  [llength $loads]]
 
 # Build the trees of every clock
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The trunk rule is assigned
-# below, because the tree builder's own rule doubles spacing only and upsets timing repair (ODB-0445).
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The tree builder counts
+# the clock gates as macros, and with its default clustering one leaf reached four gates 640 um apart, so they get
+# the registers' cluster diameter. The trunk rule is assigned below, because the tree builder's own rule doubles
+# spacing only and upsets timing repair (ODB-0445).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_cluster_size \
+  -macro_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
   -repair_clock_nets -apply_ndr none
 split_clock_fanout 8 $clock_root_buffer
+
+# Drive the divided clock's buffer from a buffer beside the divider register
+# The tree builder moves u_div4_buf to the root of the core_div4 tree, about 540 um from the divider register,
+# whose output then gave the buffer input 0.39 ns of slew at the typical corner.
+set div4_input [[$block findInst u_core.u_div4_buf.u_cell] findITerm A]
+lassign [[[$div4_input getNet] getFirstOutput] getAvgXY] found divider_x divider_y
+add_buffer $clock_root_buffer div4_drive [$div4_input getNet] [list $div4_input] [microns $divider_x] \
+  [microns $divider_y]
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+
+# Repair clock load slew before the branches are balanced
+# The buffers put behind clock gates add to the gated branches, which the balance below then allows for.
+for {set pass 0} {$pass < 4} {incr pass} {
+  if {![repair_clock_slew $clock_slew_target_ns]} break
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Sort the core clock registers into those behind a clock gate and the rest
 # The tree builder puts the clock gates on a tree of their own and balances it against the register tree only
@@ -217,7 +243,7 @@ estimate_parasitics -placement
 # heads and the tree builder's first buffer) to the net where each tree branches. The rule doubles width and
 # spacing on every routing layer.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
-set trunk_nets [list $root_net $trunk_net]
+set trunk_nets [list $root_net $root_line $trunk_net]
 foreach iterm [$trunk_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]

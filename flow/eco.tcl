@@ -29,7 +29,7 @@ report_corner_slack eco "routed"
 # ratio holds where a long leaf wire sets the slew. A round after the first splits the nets whose driver could only
 # be upsized.
 for {set round 0} {$round < 3} {incr round} {
-  if {![repair_clock_slew $eco_clock_slew_target_ns]} break
+  if {![repair_clock_slew $eco_clock_slew_target_ns sinks]} break
 }
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 size_new_buffers $before
@@ -44,26 +44,7 @@ repair_timing -hold -hold_margin $hold_margin_ns -verbose
 # Delay the data into the registers behind a new clock split further
 # Their new clock nets have no extracted wires until they are routed, so their clock arrives later than timed here.
 # One trial lost 0.05 to 0.07 ns of hold on them once routed, and the scan links into them missed by 0.014 ns.
-set split_data_pins {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || ![string match *_split_* [$inst getName]]} continue
-  foreach iterm [[output_net $inst] getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    set sink [$iterm getInst]
-    foreach pin {D SCD} {
-      if {[$sink findITerm $pin] ne "NULL"} {
-        lappend split_data_pins [get_pins "[$sink getName]/$pin"]
-      }
-    }
-  }
-}
-puts "data pins behind new clock splits: [llength $split_data_pins]"
-if {[llength $split_data_pins]} {
-  foreach corner {slow fast} {
-    repair_endpoint_hold $split_hold_margin_ns "eco, behind clock splits at $corner" \
-      [list -corner $corner -to $split_data_pins]
-  }
-}
+delay_split_data $before eco
 
 # Delay each forwarded data output by about 0.7 ns at the fast corner
 # The output pads' rise and fall differ by up to 0.35 ns there, more than the launching register's clock-to-output,

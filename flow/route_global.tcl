@@ -14,6 +14,13 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Protect the SRAM inputs, then legalize the diodes
+add_macro_diodes $antenna_diode $macro_halo_um
+detailed_placement
+check_placement -verbose
+global_connect
+require_supplies
+
 # Route every net
 pin_access
 global_route -congestion_report_file $folder/congestion.rpt -verbose

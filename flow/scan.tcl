@@ -161,6 +161,7 @@ if {$scan_step eq "stitch"} {
   set test_mode [pad_net u_pad_test_mode p2c]
   set report [open [stage_dir place_global]/scan_chains.txt w]
   set latches 0
+  set ties_removed 0
   for {set k 0} {$k < $scan_chain_count} {incr k} {
     set previous ""
     set previous_domain ""
@@ -192,10 +193,24 @@ if {$scan_step eq "stitch"} {
     [$gate findITerm A] connect $feed
     [$gate findITerm B] connect $test_mode
     set pad_input [$pad findITerm c2p]
+    set tied [$pad_input getNet]
     $pad_input disconnect
     $pad_input connect [output_net $gate X]
+
+    # Remove the tie cell that held the pad before
+    # The floorplan gave each scan_out pad a tie cell of its own, which now drives nothing.
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+      set tie [[lindex [$tied getITerms] 0] getInst]
+      if {[[$tie getMaster] getName] ne [lindex $tie_low 0]} {
+        error "scan_out_$k was held by [$tie getName], not a tie cell"
+      }
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+      incr ties_removed
+    }
     puts "scan chain $k: $index flops"
   }
   close $report
-  puts "stitched $total flops into $scan_chain_count chains with $latches lockup latches"
+  puts "stitched $total flops into $scan_chain_count chains with $latches lockup latches,\
+    $ties_removed scan_out tie cells removed"
 }

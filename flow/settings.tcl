@@ -83,6 +83,14 @@ set front_end_density 0.55
 
 # Placement
 set place_density 0.60
+set spare_group {
+  sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2
+  sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+}
+set spare_columns 14
+set spare_rows 7
+set spare_tie_fanout 8
+set spare_reach_um 220
 set signal_layers Metal1-Metal5
 set clock_layers Metal3-Metal5
 set routing_adjustment 0.3

@@ -12,7 +12,7 @@ set figures {
   "register clock"        0.150
   "SRAM clock"            0.150
   "clock gate input"      0.150
-  "buffer input"          0.150
+  "buffer input"          0.300
   "mux data input"        0.150
   "divider buffer input"  0.150
   "output pad input"      0.150

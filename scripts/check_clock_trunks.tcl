@@ -8,22 +8,33 @@ read_db $database
 set block [ord::get_db_block]
 puts "checking core_clk trunk widths in $database"
 
-# Find the root net from the pad to the trunk buffer
+# Follow the root from the pad through the buffer beside it to the trunk buffer
 set pad [$block findInst u_pad_core_clk]
 if {$pad eq "NULL"} {
   error "no core_clk pad u_pad_core_clk"
 }
 set root [[$pad findITerm p2c] getNet]
-set loads [lsearch -all -inline -not -exact [$root getITerms] [$pad findITerm p2c]]
-if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-  error "the root net [$root getName] does not end on one trunk buffer"
+set root_nets {}
+set driver [$pad findITerm p2c]
+set net $root
+while {1} {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "the root net [$net getName] does not end on one buffer"
+  }
+  lappend root_nets $net
+  set trunk_buffer [[lindex $loads 0] getInst]
+  set driver [$trunk_buffer findITerm X]
+  set net [$driver getNet]
+  set next [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $next] != 1 || ![string match sg13g2_buf_* [[[[lindex $next 0] getInst] getMaster] getName]] ||
+      [llength $root_nets] == 2} break
 }
-set trunk_buffer [[lindex $loads 0] getInst]
-set trunk [[$trunk_buffer findITerm X] getNet]
+set trunk $net
 
 # Follow the first level through each buffer chain to the net where it branches
 # Balance buffers sit in a chain of single loads, and the net after the last one still belongs to the trunk.
-set nets [list $root $trunk]
+set nets [concat $root_nets [list $trunk]]
 foreach iterm [$trunk getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]

@@ -216,9 +216,14 @@ foreach line [split [string trim [exec cat $build_root/synth/synchronizers.txt]]
   lappend synchronizers "[string map {[ \\[ ] \\]} $line]."
 }
 set flops 0
+set spare_flops 0
 foreach inst $cells {
   if {[[$inst getMaster] getName] in $twins} {
-    incr flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr flops
+    }
   }
 }
 set problems {}
@@ -274,7 +279,50 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 if {$stitched != $flops} {
   lappend problems "$stitched of $flops scan flops are in a chain"
 }
+puts "$spare_flops spare flops stay outside the chains until a fix takes them"
 verdict scan $problems
+
+# Check that spare cell groups reach every row
+# A point of each row every 10 um is measured to the nearest group's lower left cell, in Manhattan distance.
+set problems {}
+set groups [dict create]
+foreach inst $cells {
+  if {[regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> group]} {
+    lassign [$inst getLocation] x y
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list $x $y]
+    }
+    lassign [dict get $groups $group] gx gy
+    dict set groups $group [list [expr {min($x, $gx)}] [expr {min($y, $gy)}]]
+  }
+}
+if {[dict size $groups] != $spare_columns * $spare_rows} {
+  lappend problems "[dict size $groups] spare groups, not [expr {$spare_columns * $spare_rows}]"
+}
+set worst 0
+set worst_at ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [dbu 10]} {
+    set nearest ""
+    dict for {group place} $groups {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - [$box yMin])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+      set worst $nearest
+      set worst_at [format "(%.1f, %.1f)" [microns $x] [microns [$box yMin]]]
+    }
+  }
+}
+puts [format "spare groups: %d, farthest row point %.1f um away at %s" [dict size $groups] [microns $worst] $worst_at]
+if {[microns $worst] > $spare_reach_um} {
+  lappend problems [format "a row point at %s is %.1f um from every spare group, over %.0f um" $worst_at \
+    [microns $worst] $spare_reach_um]
+}
+verdict spares $problems
 
 # Check the routing layers of the flow and the grid
 set problems {}

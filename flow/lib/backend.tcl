@@ -144,6 +144,30 @@ proc repair_endpoint_hold {margin label search} {
   puts "$label: added $added delay cells, [llength $left] endpoints still miss: [join [lrange $left 0 9] {, }]"
 }
 
+# Delay the data and scan pins of the registers behind the clock splits made since a snapshot
+proc delay_split_data {before label} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match *_split_* [$inst getName]]} continue
+    foreach iterm [[output_net $inst] getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set sink [$iterm getInst]
+      foreach pin {D SCD} {
+        if {[$sink findITerm $pin] ne "NULL"} {
+          lappend pins [get_pins "[$sink getName]/$pin"]
+        }
+      }
+    }
+  }
+  puts "data pins behind new clock splits: [llength $pins]"
+  if {[llength $pins]} {
+    foreach corner {slow fast} {
+      repair_endpoint_hold $::split_hold_margin_ns "$label, behind clock splits at $corner" \
+        [list -corner $corner -to $pins]
+    }
+  }
+}
+
 # Repair hold into the divided-clock registers
 # With both corners loaded, the slow corner's figures for core_div4 are exact, and the fast corner needs less,
 # because the divided clock's extra latency and the delay cells both shrink there.
@@ -169,42 +193,73 @@ proc estimate_edit_parasitics {} {
   }
 }
 
-# Upsize the clock buffers whose sinks see more slew than the tree target at the slow corner
+# Upsize or split the clock drivers whose loads see more slew than the tree target at the slow corner
 # The tree builder sizes for the kit's slew limit, but the clock-pin slew target is far tighter, and a leaf buffer
-# with a long cluster wire misses it. Sinks are the register and SRAM clock pins.
-proc repair_clock_slew {limit} {
+# with a long cluster wire misses it. Every input on a clock net is judged: register and SRAM clock pins, clock
+# gates, tree buffers and muxes. A pad, clock gate or mux cannot be upsized, so its loads move behind a buffer
+# beside it. Past the largest buffer, a lone far load gets a buffer halfway along its wire, and more loads are split
+# at their widest gap, a lone load of a part again halfway.
+proc repair_clock_slew {limit {pins tree}} {
   set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-  set sinks [concat [all_registers -clock_pins] [get_pins -quiet -of_objects [get_cells -quiet *u_macro] \
-    -filter "name == A_CLK || name == A_BIST_CLK"]]
-  set worst [dict create]
-  foreach pin $sinks {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit} continue
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![dict exists $worst $inst] || [dict get $worst $inst] < $slew} {
-      dict set worst $inst $slew
-    }
-  }
   set resized 0
   set left 0
-  dict for {inst slew} $worst {
+  dict for {inst slew} [slow_clock_drivers $limit $pins] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $larger $master]} {
+    set net [output_net $inst]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+    if {[llength $loads] == 1 && abs($load_x - $x) + abs($load_y - $y) < [dbu 20]} {
+      puts [format "%s (%s) keeps %.3f ns at its one load beside it" [$inst getName] $master $slew]
+      incr left
+    } elseif {![string match sg13g2_buf_* $master]} {
+      puts [format "drive the loads of %s (%s) through a buffer, %.3f ns" [$inst getName] $master $slew]
+      add_buffer $::clock_root_buffer clock_split_drive $net $loads [microns $x] [microns $y]
+      incr resized
+    } elseif {[dict exists $larger $master]} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
       incr resized
-    } elseif {[llength [[output_net $inst] getITerms]] > 3} {
-      puts [format "split the sinks of %s (%s), %.3f ns" [$inst getName] $master $slew]
+    } elseif {[llength $loads] == 1} {
+      puts [format "repeat the line of %s (%s) halfway, %.3f ns" [$inst getName] $master $slew]
+      add_buffer $::clock_root_buffer "[$net getName]_split_half" $net $loads [microns [expr {($x + $load_x) / 2}]] \
+        [microns [expr {($y + $load_y) / 2}]]
+      incr resized
+    } elseif {[llength $loads] > 1} {
+      puts [format "split the loads of %s (%s), %.3f ns" [$inst getName] $master $slew]
       split_clock_net [output_net $inst] $::clock_root_buffer gap
       incr resized
     } else {
-      puts [format "%s (%s) keeps %.3f ns at its clock sinks" [$inst getName] $master $slew]
+      puts [format "%s (%s) keeps %.3f ns at its clock loads" [$inst getName] $master $slew]
       incr left
     }
   }
-  puts "repaired $resized clock drivers for sink slew over $limit ns, $left left"
+  puts "repaired $resized clock drivers for load slew over $limit ns, $left left"
   return $resized
+}
+
+# Map each clock driver whose loads see more slew than a limit to its worst load slew
+# With pins set to sinks, only the clock pins of registers, SRAMs and clock gates count. A routed repair judges
+# those alone, since a split there moves the slow wire up to the new buffers' inputs.
+proc slow_clock_drivers {limit {pins tree}} {
+  set worst [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {$pins eq "sinks" && ![$master isSequential] && ![$master isBlock] &&
+          ![string match *lgcp* [$master getName]]} continue
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew eq "" || $slew <= $limit} continue
+      set inst [$driver getInst]
+      if {![dict exists $worst $inst] || [dict get $worst $inst] < $slew} {
+        dict set worst $inst $slew
+      }
+    }
+  }
+  return $worst
 }
 
 # Find the arrival of a rising edge at a pin, the latest (max) or earliest (min) over both corners
@@ -284,6 +339,37 @@ proc add_buffer {master name input loads x y} {
   return $inst
 }
 
+# Protect each SRAM input that logic drives with a diode outside the halo
+# The SRAM abstract gives an input's metal on Metal2 alone, while the SRAM's own Metal3 lines already hold its gates
+# near the antenna limit, so the router cannot judge these nets. Tied inputs have short nets and need none.
+proc add_macro_diodes {master halo} {
+  set block [ord::get_db_block]
+  set clearance [dbu [expr {$halo + 2.0}]]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set below [expr {$y - [$box yMin]}]
+      set above [expr {[$box yMax] - $y}]
+      set height [[[ord::get_db] findMaster $master] getHeight]
+      set y [expr {$below < $above ? [$box yMin] - $clearance - $height : [$box yMax] + $clearance}]
+      set diode [new_cell $master macro_diode_$added]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "added $added diodes at SRAM inputs"
+  return $added
+}
+
 # Split clock nets over the fanout limit between two new buffers
 # The tree builder leaves a few leaf nets with more loads than the kit allows, and repair_design does not touch
 # clock nets. Both halves get one buffer, so that they stay balanced against each other.
@@ -335,6 +421,7 @@ proc split_clock_net {net master {at middle}} {
       }
     }
   }
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
   foreach part [list [lrange $places 0 [expr {$half - 1}]] [lrange $places $half end]] index {0 1} {
     set sum_x 0
     set sum_y 0
@@ -343,8 +430,16 @@ proc split_clock_net {net master {at middle}} {
       incr sum_y [lindex $entry 2]
     }
     set count [llength $part]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+
+    # Put a lone load's buffer halfway along its wire, where it halves the line instead of ending it
+    if {$count == 1} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
     add_buffer $master "[$net getName]_split_$index" $net [lmap entry $part {lindex $entry 0}] \
-      [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]
+      [microns $x] [microns $y]
   }
 }
 
