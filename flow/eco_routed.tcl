@@ -44,7 +44,7 @@ repair_timing -hold -hold_margin $hold_margin_ns -verbose
 if {[cell_places] eq $before} {
   global_route -end_incremental
   puts "nothing to repair on the routed wires, the database stays as it is"
-  return
+  exit
 }
 
 # Route the edits, then extract and report

@@ -38,7 +38,7 @@ foreach corner {fast slow} {
 if {$endpoint_hold_cells == $added && ![dict size $drivers]} {
   global_route -end_incremental
   puts "shift needs no repair, the database stays as it is"
-  return
+  exit
 }
 
 route_eco_edits $before $folder
