@@ -198,7 +198,8 @@ proc estimate_edit_parasitics {} {
 # with a long cluster wire misses it. Every input on a clock net is judged: register and SRAM clock pins, clock
 # gates, tree buffers and muxes. A pad, clock gate or mux cannot be upsized, so its loads move behind a buffer
 # beside it. Past the largest buffer, a lone far load gets a buffer halfway along its wire, and more loads are split
-# at their widest gap, a lone load of a part again halfway.
+# at their widest gap, a lone load of a part again halfway. A pad already driving one buffer keeps it, since the
+# core ring holds any buffer about 50 um from the pad.
 proc repair_clock_slew {limit {pins tree}} {
   set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set resized 0
@@ -209,7 +210,9 @@ proc repair_clock_slew {limit {pins tree}} {
     set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
     lassign [[$net getFirstOutput] getAvgXY] found x y
     lassign [[lindex $loads 0] getAvgXY] found load_x load_y
-    if {[llength $loads] == 1 && abs($load_x - $x) + abs($load_y - $y) < [dbu 20]} {
+    set load_master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && (abs($load_x - $x) + abs($load_y - $y) < [dbu 20] ||
+        ([[$inst getMaster] isPad] && [string match sg13g2_buf_* [$load_master getName]]))} {
       puts [format "%s (%s) keeps %.3f ns at its one load beside it" [$inst getName] $master $slew]
       incr left
     } elseif {![string match sg13g2_buf_* $master]} {
