@@ -393,6 +393,18 @@ project's own constraints, in the ``constraints`` folder.
 Sign-off status
 ---------------
 
-The chip is not signed off yet. The views are written from the last routed database, and the
-figures that the sign-off runs give can change with each run. The current open items are listed in
-the release section of the README.
+Release 1.1 (commit d77dcb1) is signed off. The current flow, which adds antenna diodes at the
+SRAM inputs, spare cells and a rebuilt clock tree, is not signed off yet: its open items are listed
+in ``signoff/pending`` and in the README. The views are written from the last routed database, and
+the figures that the sign-off runs give can change with each run.
+
+Spare cells
+-----------
+
+For a fix in the metal layers alone, the standard-cell area holds 98 groups of spare cells, each
+with inverters, a buffer, NAND, NOR, AOI, OAI, XNOR and mux gates and two scan flops with reset, every
+input tied low and the flops on the ungated core clock (Ibisbill-SIMRX specification, section Spare
+cells). Their instances are named ``spare_C_R_I`` after the group's column and row, and their tie
+nets ``spare_C_R_low_N``. A fix reconnects their inputs and outputs in metal. A spare flop that a
+fix takes must be linked into a scan chain, or the shift procedure of section Scan no longer covers
+it.

@@ -173,8 +173,12 @@ A session fails, and with it the check, when any of the following holds:
 * a pin on a clock net is of no kind in the table, such as a data pin that a clock drives,
 * a register or SRAM clock pin lies on no walked tree.
 
-Run on flow-7's final database and extraction, the check fails with 84 tree pins over 150 ps at
-typical, the worst being the fade logger's record gate input at 0.398 ns. It took 110 s there.
+Run on flow-7's final database and extraction with the figures of the specification's table, the
+check fails with 16 tree pins over their figure in 96 s::
+
+   FAIL clock_slew: 16 tree pins over their figure (clock gate input 5, divider buffer input 1, buffer input 8, mux data input 2; by mode func 16, shift 15, bist 16), worst u_core.u_fade_logger.u_record_gate.u_cell/CLK 0.398 ns, u_core.u_div4_buf.u_cell/A 0.384 ns, clkbuf_0_u_core.g_front_end\[0\].u_front_end.u_cic.g_gate\[3\].u_clock_gate.gated_clk/A 0.350 ns (96 s)
+
+With 150 ps for buffer inputs as well, the same run counted 84 pins over.
 
 TopMetal2 spacing
 -----------------

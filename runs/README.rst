@@ -265,3 +265,27 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
        (antenna-1), 111.69 ps (antenna-2)
      - 1,264 SRAM pin diodes added
      - ``r14_final_run_and_antenna_trials.rst``
+   * - trial-8 (trial)
+     - uncommitted states of the flow between 2a9955e and 4348c1f, from flow-7's synthesis, floorplan
+       and grid; 8 threads to the ECO, 6 after it
+     - filled GDS; sign-off command's timing, clocks and electrical groups; stricter antenna deck
+     - +0.103 (sign-off)
+     - 0.00
+     - +0.024 fast in shift (sign-off)
+     - 0 at global route
+     - parasitics failed on 392 tie nets named like their cells; stricter deck 2 gates over 200
+       (202.1, 200.5); clock-pin slew 113.68 ps
+     - 530 SRAM diodes, 1,274 spare cells
+     - ``r15_release_1_2_hardening.rst``
+   * - flow-8
+     - 4348c1f (``make signoff`` from a clean clone, locked limits beside it)
+     - filled GDS, views, whole sign-off, own checks, view check
+     - +0.154 / +0.154 (sign-off)
+     - 0.00
+     - +0.053 fast in func, bist and shift
+     - 0 at global route
+     - 0 counted (811 Pad.fR inside pad cells not counted); SIGNOFF FAIL (27 passed; routing: 2
+       Metal2 shorts at the core_clk pad, parasitics: 1 net in two pieces); own checks clock slew and
+       stricter antenna (1 gate at 201.1) fail
+     - 67,514 counted by sign-off, 58.75%
+     - ``r15_release_1_2_hardening.rst``

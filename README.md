@@ -8,15 +8,19 @@ the subcarriers in SRAM and combines them, weighted by SNR, into one 4-bit soft-
 140 MHz core clock as one flat level, `simrx` (top module `simrx_top`, core `simrx_core`), with five
 subcarriers, six SRAMs and a pad ring in the previous part's pinout.
 
-![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-6, whose layout flow-7 repeats)](runs/simrx_plan.png)
+![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-8)](runs/simrx_plan.png)
 
-The sign-off command passes on the last flow. Run flow-7, `make signoff` from a fresh clone of
-commit d77dcb1 with the locked limits beside it, builds the full-size chip from RTL through scan,
-clock trees, routing, two ECO sessions, fill and a GDS with pad ring and seal ring, then runs the
-whole sign-off command, the own checks and the view check. Its sign-off command gives `SIGNOFF PASS
-simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check and
-the view check pass. The release run on flow-7's files passes as well, so d77dcb1 is release 1.1.
-Commits after d77dcb1 change only run records and documents.
+Release 1.1, commit d77dcb1, is signed off: its closing run flow-7 gives `SIGNOFF PASS simrx: 29
+passed` and every own check passes (section Release 1.1). The flow has since gained antenna diodes
+at the SRAM inputs, spare cell groups, a clock tree built to a slew figure at every tree pin, and
+repair passes on the ECO's routed wires. Its closing run flow-8, `make signoff` from a fresh clone
+of commit 4348c1f with the locked limits beside it, builds the full-size chip from RTL through scan,
+clock trees, routing, the ECO sessions, fill and a GDS with pad ring and seal ring, then runs the
+whole sign-off command, the own checks and the view check. It does not sign off: `SIGNOFF FAIL simrx
+(not signed off): 27 passed; failed: routing, parasitics`, and the own clock-slew and stricter
+antenna checks fail. The four misses stand in `signoff/pending` and are described below (section
+Closing runs). Release 1.2 is therefore not made. Commits after 4348c1f change only run records and
+documents.
 
 RTL freeze: die 3,428.64 x 1,814.40 um, core 2,688.48 x 1,073.52 um at (370.08, 370.44) um in the
 die, from the first synthesis's area at 52% starting utilization (Ibisbill-SIMRX specification,
@@ -27,98 +31,116 @@ the alignment search's counts a cycle later (the longest setup path, record `r10
 
 ## Targets and results
 
-Every figure below is from run flow-7, `make signoff` from a fresh clone of commit d77dcb1, and
-its sign-off command (record `r14_final_run_and_antenna_trials.rst`). Flow-7 repeats run flow-6
-(record `r13_clock_and_shift_closure.rst`) exactly: its final DEF and netlist are byte for byte
-flow-6's, and so are its figures.
+Every figure below is from run flow-8, `make signoff` from a fresh clone of commit 4348c1f, and its
+sign-off command and own checks (record `r15_release_1_2_hardening.rst`), unless the row names
+another run. The figures of release 1.1 are in record `r14_final_run_and_antenna_trials.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 | flow-7 |
-| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL, 24 of 24 on the netlists | flow-7 |
-| Line and branch coverage | 90% each | 98.3% lines, 97.1% branches | flow-7 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 | flow-7 |
-| Setup, slow corner, every mode | no negative slack | +0.156 ns, a register path (front end 0's NCO `phase[22]` into `cosine[8]`) | flow-7 |
-| Recovery and removal | no negative slack | recovery +0.829 ns, removal +0.986 ns | flow-7 |
-| Hold, both corners, every mode | no negative slack | +0.052 ns at fast, +0.068 ns at slow (func, bist and shift) | flow-7 |
-| Slew and capacitance | Liberty limits | pass in every mode and corner; the 19 pad pins that face the board are judged by their delay tables' range | flow-7 |
-| Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | 146.3 ps at worst on 9,166 clock pins; core_clk port skew 0.311 ns | flow-7 |
-| Slew at every clock tree pin at typical, every mode | 150 ps at register and SRAM clock pins, clock gate, buffer, inverter and mux inputs, the divided clock's source buffer and the out_clk pad input (specification, section Tree pin slew) | fails: 84 pins over, worst 0.398 ns at the fade logger's record gate input | own clock-slew check of a later commit on flow-7's files |
-| Carrier loop latency in operation | at most 12 core cycles | 10 cycles | own checks of flow-7 |
-| Static IR drop at 1.25 times peak, both workloads | 2% per rail | BIST is the peak (92.8 mW against 69.8 mW functional, pads left out); at 1.25 times it VDD 0.730% and VSS 0.751%, functional 0.790% | own checks of flow-7 |
-| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 81.3% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS Metal1 rail); BIST 54.4% | own checks of flow-7 on the sign-off command's currents |
-| Clock root and first-level trunks | twice minimum width | pass: 46 segments on 5 nets, all at 2.00 times minimum width or more, pin-access tapers widened | own checks of flow-7 |
-| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 83,465 signal and clock nets (the bond pad terminals on TopMetal2 set aside as pad pins) | own checks of flow-7 |
-| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 2,290 and 3 x 2,291 flops, 9,164 cycles | own checks of flow-7 on flow-7's netlist |
-| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks of flow-7 |
-| Pinout against the previous part | equal | all 63 pads in order and cell | own checks of flow-7 |
-| Utilization | 52% start, at most 62% | 57.61% | own checks of flow-7 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest pair 5.00 um apart | own checks of flow-7 |
-| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | not yet run on a layout after release 1.1; on release 1.1's final GDS the check fails with 7 gates over 200, 3 of them over 220, worst 257.5 at `u_core.u_fade_log.u_macro` | `make check-antenna-strict-bad` on flow-7's final GDS (23.2 minutes on 4 threads) |
-| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-7 |
-| DRC with density, LVS | clean | DRC counts no marker (811 Pad.fR markers inside the pad cells noted, not counted); LVS clean | flow-7 |
-| Power, functional workload (slow corner) | input to IR and EM | 73.8 mW (69.8 mW without pads) | flow-7 |
-| Hand-off views read back | every pin and port agrees, every port constrained | pass: 47 pins agree between the abstract, 3 models and the netlists, every port constrained in func | `make check-views` inside flow-7 |
-| Cell count | about 32,000 (sign-off bar 96,000) | 72,442 at synthesis; 67,514 as sign-off counts them, buffers and ties aside | flow-7 |
+| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 | flow-8 |
+| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL, the ring run reading all 128 register addresses against the specification's reset values; 24 of 24 on the netlists | flow-8 |
+| Line and branch coverage | 90% each | 98.2% lines, 97.0% branches | flow-8 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 | flow-8 |
+| Setup, slow corner, every mode | no negative slack | +0.154 ns, a register path (loop engine `stage_index[24]` into `s2_difference_i[4]`) | flow-8 |
+| Recovery and removal | no negative slack | recovery +0.650 ns, removal +0.329 ns (worst paths in the sign-off command's reports) | flow-8 |
+| Hold, both corners, every mode | no negative slack | +0.053 ns at fast, +0.250 ns at slow (func, bist and shift) | flow-8 |
+| Slew and capacitance | Liberty limits | pass in every mode and corner; the 19 pad pins that face the board are judged by their delay tables' range | flow-8 |
+| Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | 119.1 ps at worst on 9,362 clock pins (spare flops included); core_clk port skew 0.100 ns | flow-8 |
+| Slew at every clock tree pin at typical, every mode (specification, section Tree pin slew) | 150 ps at register and SRAM clock pins, clock gate and mux inputs, the divided clock's source buffer and the out_clk pad input; 300 ps at buffer inputs | **not met as a check**: every judged pin is within its figure (register 0.119 ns, clock gate input 0.053, buffer input 0.257, mux input 0.135, divider buffer input 0.065), but every session fails on `clock_balance_0_net`, which has no connected parasitics (pending) | own checks of flow-8 |
+| Parasitics of every loaded net | extracted and connected | **fails**: `clock_balance_0_net` extracted in two pieces (pending) | flow-8 |
+| Routing rules | no violation | **fails**: 2 Metal2 shorts between the core_clk root and its pad (pending) | flow-8 |
+| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | **fails**: 1 gate at 201.1 (a clock gate's enable input), none over 220, no SRAM gate (pending); release 1.1 had 7 over 200, worst 257.5 | own checks of flow-8 |
+| Carrier loop latency in operation | at most 12 core cycles | 10 cycles | own checks of flow-8 |
+| Static IR drop at 1.25 times peak, both workloads | 2% per rail | BIST is the peak (96.2 mW against 73.2 mW functional, pads left out); at 1.25 times it VDD 0.714% and VSS 0.799%, functional 0.804% | own checks of flow-8 |
+| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 84.3% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS); BIST 54.4% | own checks of flow-8 on the sign-off command's currents |
+| Clock root and first-level trunks | twice minimum width | pass: 43 segments on 7 nets, all at 2.00 times minimum width or more, pin-access tapers widened | own checks of flow-8 |
+| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 83,536 signal and clock nets (the bond pad terminals on TopMetal2 set aside as pad pins) | own checks of flow-8 |
+| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 2,290 and 3 x 2,291 flops, 9,164 cycles | own checks of flow-8 on flow-8's netlist |
+| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks of flow-8 |
+| Pinout against the previous part | equal | all 63 pads in order and cell | own checks of flow-8 |
+| Utilization | 52% start, at most 62% | 58.75% | own checks of flow-8 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | own checks of flow-8 |
+| Spare cells within reach of every row | 220 um Manhattan (specification, section Spare cells) | 98 groups; farthest row point 213.0 um away after global placement and 219.4 um in the final database | floorplan check (`scripts/check_floorplan.tcl`) on flow-8's databases |
+| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-8 |
+| DRC with density, LVS | clean | DRC counts no marker (811 Pad.fR markers inside the pad cells noted, not counted); LVS clean | flow-8 |
+| Power, functional workload (slow corner) | input to IR and EM | 77.1 mW (73.2 mW without pads) | flow-8 |
+| Hand-off views read back | every pin and port agrees, every port constrained | pass: 47 pins agree between the abstract, 3 models and the netlists, every port constrained in func | `make check-views` inside flow-8 |
+| Cell count | about 32,000 (sign-off bar 96,000) | 72,442 at synthesis; 67,514 as sign-off counts them, buffers and ties aside | flow-8 |
 
 ## Closing runs
 
-Flow-7 is `make signoff` from a fresh clone of d77dcb1 in a folder with the locked limits beside
-it, with no file of the clone changed during the run (181 minutes on 8 threads, 78 of them to the
-filled GDS and the views, record `r14_final_run_and_antenna_trials.rst`).
+Flow-8 is `make signoff` from a fresh clone of 4348c1f in a folder with the locked limits beside
+it, with no file of the clone changed during the run (8 threads; 90 minutes to the filled GDS and
+the views, 80 for the sign-off command, record `r15_release_1_2_hardening.rst`).
 
 | Run | Verdict |
 |---|---|
-| The sign-off command inside flow-7 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (80 minutes; it wrote a `runs/signoff.csv` equal to the committed one) |
-| Own checks and the view check of flow-7 | all pass: scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew (then with no figure to judge), TopMetal2 spacing, static IR, supply EM, loop latency, views |
+| The sign-off command inside flow-8 (`-j 8 --record`) | `SIGNOFF FAIL simrx (not signed off): 27 passed; failed: routing, parasitics; not applicable: frozen, rebuilt, levels, faults, record` |
+| Own checks and the view check of flow-8 | `own checks failed: check-clock-slew check-antenna-strict`; scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, TopMetal2 spacing, static IR, supply EM, loop latency and the view check pass |
 
-Flow-7 repeats flow-6, the run of 179b1ed that held the fixes of record
-`r13_clock_and_shift_closure.rst` (scan chains start on a flop of the ungated core clock, the ECO
-repairs clock-pin slew in rounds and gives extra hold margin behind the clock nets it splits, and
-the shift hold stage buffers delay cells that head long nets). Flow-6's own sign-off run
-(signoff-full7) failed only on the two pending rows that its clone carried from flow-5, and the
-sign-off command with those rows removed (signoff-final, on flow-6's files) passed. The commits
-from 179b1ed to d77dcb1 change no input of the flow.
+What flow-8 misses, each a row of `signoff/pending`:
+
+- `simrx:routing`: two Metal2 shorts between the core_clk root and the core_clk pad. The root now
+  ends on a buffer beside the pad and enters the pad's p2c pin from below, and the flow widens the
+  router's pin-access taper there to the trunk rule, which overlaps the pad's own Metal2 beside the
+  pin. Both short points lie inside the widened path and outside the router's taper.
+- `simrx:parasitics`: `clock_balance_0_net`, 2.4 um between two abutting buffers at the head of the
+  ungated tree, is extracted in two unconnected pieces. The net is made only of pin-access tapers
+  and the flow's trunk-rule paths over them. LVS passes.
+- `clock_slew` (own check): every session stops on that net. Every judged tree pin is within its
+  figure.
+- `antenna_strict` (own check): one gate at 201.1, a clock gate's enable input on a long net that
+  the router's own check passes narrowly. The six SRAM input gates of release 1.1 are gone.
+
+The fixes for the first two are in the flow's trunk handling (leave tapers inside a pad cell at
+the router's width, and keep the balance buffers from abutting the tree head or route such a net
+without the widening). The fix for the last, a diode at every gate that the router reads over 90%
+of the antenna limit, cleared a trial database in a scratch session. None of them has been run in a
+whole flow.
 
 Weaknesses found and not failing:
 
+- The spare groups reach every row within 219.4 um in flow-8's final database, against the stated
+  220 um, because legalization spreads a group by up to about 90 um.
 - Mutants that survive the all draw (6, 12 and 29) change no output in any traced run; 12 is
   logically equivalent.
-- The stricter copy of the kit's antenna deck (see the antenna row of the targets) finds 7 gates
-  over the ratio of 200 (200.1 to 257.5) in flow-6's GDS, which flow-7 repeats, three of them over
-  220. Six are SRAM input gates in the lower SRAM row (the fade log's and those of alignment buffers
-  2, 3 and 4), whose nets the router's antenna check passes because it judges them by the gate area
-  in the SRAM abstracts. One is a logic gate at 200.1. In trial antenna-1 a diode beside every SRAM
-  input and every gate that an SRAM drives cleared all seven, but the diodes are not in the flow
-  (record `r14_final_run_and_antenna_trials.rst`). The kit's own deck, in the sign-off command,
-  passes. The own check `make check-antenna-strict`, added after release 1.1, fails on these gates.
-- The ECO judges an upsized clock leaf driver on the wire that it had before, and then routes the
-  net again. Trial antenna-1 (6 threads, with the diodes) left 11 clock pins at 186.1 ps at typical
-  that way, on the same leaf net that flow-5 missed. Flow-6 and flow-7 split that net, and pass, but
-  a change upstream can undo that. Trial antenna-2 added a session after the ECO that repeats the
-  slew rounds on the ECO's own extraction; it is not in the flow.
-- Setup margin is +0.156 ns at the slow corner and hold +0.052 ns at the fast corner, and the ECO's
-  results move by tens of picoseconds with thread count and edit order. Supply EM is 81.3% of the
-  derated limit, and the EM check leaves the links inside cell, macro and bond pad pins unjudged.
+- Setup margin is +0.154 ns at the slow corner and hold +0.053 ns at the fast corner, and the ECO's
+  results move by tens of picoseconds with thread count and edit order. The routed repair passes
+  took trial-8 from -0.029 ns and -0.087 ns back to +0.103 ns and +0.055 ns, and flow-8 from
+  +0.096 ns and -0.020 ns to +0.154 ns and +0.051 ns.
+- Supply EM is 84.3% of the derated limit, 3 points above flow-7 with the new clock buffers, and the
+  EM check leaves the links inside cell, macro and bond pad pins unjudged.
+- Buffer inputs inside the clock tree are held to 300 ps at typical, not the 150 ps of the other
+  tree pins, because the routed repairs split slow leaves behind buffers whose input wires are
+  judged only once routed (worst 0.257 ns in flow-8).
 - DRC notes 811 markers of the recommended rule Pad.fR inside the kit's pad cells, not counted.
-- Four `sg13g2_tielo` cells drive nothing (nets `net`, `net1`, `net2`, `net3`).
 - The timing models in the views cover functional mode only.
 
-Flow-7's clock-slew own check had no figure to judge. The check now holds every clock gate, buffer,
-inverter and mux input to the 150 ps of the register clock pins, in every mode, and fails on
-flow-7's files with 84 pins over, the worst being the fade logger's record gate input at 0.398 ns
-at typical. The clock tree must be rebuilt to pass it.
+## Release 1.2
+
+Release 1.2 is not made. Its flow (commit 4348c1f) does not sign off in its closing run flow-8
+(section Closing runs), so no release run was made on flow-8's files.
 
 ## Release 1.1
 
-Release 1.1 is commit d77dcb1. It is supported by run flow-7 (section Closing runs) and by run
-release-7, the sign-off command's release run on flow-7's files from a second fresh clone of d77dcb1
-with the locked limits beside it. Its record item compares the figures with the committed
-`runs/signoff.csv` (record `r14_final_run_and_antenna_trials.rst`).
+Release 1.1 is commit d77dcb1, and it is the signed-off release. It is supported by run flow-7,
+`make signoff` from a fresh clone of d77dcb1 in a folder with the locked limits beside it (181
+minutes on 8 threads), and by run release-7, the sign-off command's release run on flow-7's files
+from a second fresh clone of d77dcb1 with the locked limits beside it. Its record item compares the
+figures with the `runs/signoff.csv` committed at d77dcb1 (record
+`r14_final_run_and_antenna_trials.rst`). `make signoff` of a checkout of d77dcb1 builds it again.
 
 | Run | Verdict |
 |---|---|
+| The sign-off command inside flow-7 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` |
+| Own checks and the view check of flow-7 | all pass: scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew (then with no figure to judge), TopMetal2 spacing, static IR, supply EM, loop latency, views |
 | release-7, `signoff run signoff/simrx.toml --release -j 6` on flow-7's files | `SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
+
+Its layout, checked later with the project's newer own checks, fails two of them: the stricter
+antenna deck finds 7 gates over 200 (3 over 220, worst 257.5 at an SRAM input), and the clock-slew
+check finds 16 tree pins over their figure (worst 0.398 ns at the fade logger's record gate input).
+Four `sg13g2_tielo` cells in it drive nothing, and its register map gave the reset values of a
+six-subcarrier build.
 
 ## Release 1.0
 
@@ -171,10 +193,10 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 15 minutes here): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | The test command (about 10 minutes here): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The bench under sign-off |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
-| `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 78 minutes to the GDS and the views, 181 minutes in all here on 8 threads (run flow-7) |
+| `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 90 minutes to the GDS and the views, about 200 minutes in all here on 8 threads (run flow-8) |
 | `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, about 23 minutes) in the background beside them |
 | `make views`, `make check-views` | The hand-off views, and reading them back |
 | `make picture`, `make density-map` | The layout pictures in `runs/`, and a placement density map |
