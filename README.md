@@ -95,8 +95,8 @@ What flow-8 misses, each a row of `signoff/pending`:
 The fixes for the first two are in the flow's trunk handling (leave tapers inside a pad cell at
 the router's width, and keep the balance buffers from abutting the tree head or route such a net
 without the widening). The fix for the last, a diode at every gate that the router reads over 90%
-of the antenna limit, cleared a trial database in a scratch session. None of them has been run in a
-whole flow.
+of the antenna limit, cleared a trial database in a scratch session. None of them is in the flow
+yet.
 
 Weaknesses found and not failing:
 
