@@ -133,8 +133,9 @@ including the net where the tree first branches. It decodes every routed path of
 takes the width of its path's rule, or the net's non-default rule on the layer that a via leads to,
 and every segment longer than 1 um must be at least twice the minimum width of its layer. Shorter
 segments are via landings. A narrow segment that a ruled segment of the same net covers on the same
-layer, as the flow lays over the router's pin-access tapers, counts as wide. A trunk net without a
-routed wire fails. The figure
+layer, as the flow lays over the router's pin-access tapers, counts as wide. A narrow segment of at
+most 5 um that ends within 5 um of a pad cell's pin counts as that pin's access and is reported
+apart. A trunk net without a routed wire fails. The figure
 ``clock_trunk_width_ratio`` is the narrowest segment over its layer's minimum width.
 
 Clock tree slew

@@ -1015,6 +1015,9 @@ only where it joins the net on the layer being judged or below, found six such S
 SRAM input that logic drives, just outside the halo, before global routing. Inputs tied to a tie
 cell have short nets and get none, and neither do the gates that SRAM outputs drive, where the
 stricter deck found no gate over the limit. The router's own repair then handles the other nets.
+Because the router's check reads some long nets up to 2% below the stricter deck and repairs only
+where its own check fails, each routing of the ECO stage ends with a pass that puts a diode beside
+every logic gate that the router reads over 90% of the limit of 200, and routes those diodes.
 The stricter deck runs as a project check on the final GDS and fails on any gate over 200.
 
 Supply limits
@@ -1093,7 +1096,8 @@ The ADC, ring and divided clocks have trees of their own behind their clock muxe
        unrouted.
    * - Gated branches
      - the head of the ungated register tree is delayed by a buffer chain to the mean arrival of
-       the gated registers
+       the gated registers, each buffer placed halfway between the head and its present driver, so
+       that no link of the chain is only two abutting pin tapers
    * - SRAM clocks
      - each SRAM's A_CLK and A_BIST_CLK hang on a buffer fed from the tree net whose estimated
        arrival comes nearest 0.7 ns before the mean of the registers within 100 um of its pin edge
@@ -1189,7 +1193,9 @@ nets join, and run 1.3 to 2.1 um. The router has no setting that turns them off.
 detailed route of the ECO stage, the flow therefore lays a path with the trunk rule over each taper,
 starting at the taper's own wire point, and the router's checker must find no marker within 5 um of
 each one. A segment of at most 1 um counts as a via landing, and every longer segment of a trunk net
-must be at twice minimum width or lie under a segment of the same net that is.
+must be at twice minimum width or lie under a segment of the same net that is. The one exception is
+a taper of at most 5 um that ends within 5 um of the core_clk pad's pin: the pad's own Metal2 lies
+beside that pin, so the taper keeps the router's width as the pad's pin access.
 
 A trunk that an ECO reads back into the router with its wide rule loses the tapers of its pin
 segments, and its repair in place can leave wire pieces out next to the pins without any router

@@ -101,13 +101,17 @@ puts [format "core clock at the slow corner: %d gated registers at %.3f ns, %d u
   [llength $gated] $gated_mean [llength $ungated] $ungated_mean]
 
 # Add buffers at the head of the ungated tree until it meets the gated mean
+# Place each buffer halfway between the head and its present driver. Buffers that abut the head leave a net of
+# pin-access tapers alone, which the extractor splits in two once the trunk rule widens them.
 set head_input [$register_head findITerm A]
 set start [rise_arrival [$head_input getName] max]
 lassign [$register_head getLocation] head_x head_y
 set added 0
 while {[rise_arrival [$head_input getName] max] - $start < $gated_mean - $ungated_mean - 0.05 && $added < 20} {
+  set driver [[$head_input getNet] getFirstOutput]
+  lassign [expr {$driver eq "NULL" ? [list $head_x $head_y] : [[$driver getInst] getLocation]}] driver_x driver_y
   add_buffer $clock_delay_buffer clock_balance_$added [$head_input getNet] [list $head_input] \
-    [microns $head_x] [microns $head_y]
+    [microns [expr {($head_x + $driver_x) / 2}]] [microns [expr {($head_y + $driver_y) / 2}]]
   estimate_parasitics -placement
   incr added
 }

@@ -52,7 +52,9 @@ puts "root [$root getName], trunk buffer [$trunk_buffer getName], [llength $nets
 # Measure every routed segment against twice the layer's minimum width
 # The wire is decoded path by path: a segment takes its width from the path's rule, or from the net's
 # non-default rule on the layer that a via leads to. Segments of 1 um or less are via landings, and are left
-# out. A narrow segment that a ruled segment of the same net covers on the same layer is as wide as that one.
+# out. A narrow segment that a ruled segment of the same net covers on the same layer is as wide as that one. A
+# narrow segment of at most 5 um that ends within 5 um of a pad cell's pin is that pin's access, which keeps the
+# router's width beside the pad's own metal.
 proc covered {segment ruled_segments} {
   lassign $segment layer x1 y1 x2 y2
   foreach wide $ruled_segments {
@@ -77,6 +79,7 @@ proc segment_width {layer ruled net} {
 }
 
 set shortest_judged [dbu 1.0]
+set total_pad_access 0
 set problems {}
 set judged 0
 set narrowest_ratio 1e9
@@ -129,11 +132,17 @@ foreach net $nets {
     }
   }
   set widened 0
+  set pad_access 0
   foreach entry $narrow_segments {
     lassign $entry segment width span
-    set layer [lindex $segment 0]
+    lassign $segment layer x1 y1 x2 y2
     if {[covered $segment $ruled_segments]} {
       incr widened
+      continue
+    }
+    if {$span <= [dbu 5.0] && ([near_pad_pin $net $x1 $y1 [dbu 5.0]] || [near_pad_pin $net $x2 $y2 [dbu 5.0]])} {
+      incr pad_access
+      incr total_pad_access
       continue
     }
     set net_ratio [expr {min($net_ratio, double($width) / [$layer getWidth])}]
@@ -146,8 +155,8 @@ foreach net $nets {
   }
   incr judged $segments
   set narrowest_ratio [expr {min($narrowest_ratio, $net_ratio)}]
-  puts [format "  %-40s %4d segments, %8.1f um, %d narrow under a ruled one, narrowest %.2f times minimum width" \
-    [$net getName] $segments $length $widened $net_ratio]
+  puts [format "  %-40s %4d segments, %8.1f um, %d narrow under a ruled one, %d pad pin access, narrowest %.2f times minimum width" \
+    [$net getName] $segments $length $widened $pad_access $net_ratio]
 }
 
 if {$judged} {
@@ -160,4 +169,4 @@ if {[llength $problems]} {
   puts "FAIL clock_trunks: [llength $problems] trunk segments or nets below twice minimum width"
   exit 1
 }
-puts "pass clock_trunks: $judged segments on [llength $nets] nets at twice minimum width or more"
+puts "pass clock_trunks: $judged segments on [llength $nets] nets at twice minimum width or more, $total_pad_access pad pin access segments at the router's width"

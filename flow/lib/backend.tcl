@@ -39,6 +39,8 @@ set route_signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
+set antenna_guard_share 0.9
+set antenna_guard_limit 200
 set antenna_iterations 5
 
 # Finishing
@@ -779,8 +781,8 @@ proc cell_places {} {
 # can leave wire pieces out next to the pins without any marker.
 # List the segments of a ruled net that the router left at default width
 # The router tapers a ruled net to default width within three track pitches of each cell pin (its pin access
-# taper), and the trunk rule must hold up to the pins. Each segment is {layer junction x y}: it runs back from the
-# wire point with that junction id to (x, y), which may be a via.
+# taper), and the trunk rule must hold up to the pins. Each segment is {layer junction x y end_x end_y}: it runs back
+# from the wire point with that junction id, at (end_x, end_y), to (x, y), which may be a via.
 proc default_width_segments {net} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
@@ -806,7 +808,7 @@ proc default_width_segments {net} {
       set junction [$decoder getJunctionId]
       set points($junction) $point
       if {!$ruled && [llength $previous] && $previous ne $point} {
-        lappend segments [list $layer $junction {*}$previous]
+        lappend segments [list $layer $junction {*}$previous {*}$point]
       }
       set previous $point
     } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
@@ -819,11 +821,21 @@ proc default_width_segments {net} {
 
 # Lay a ruled path over each pin access taper of the ruled nets, then check the widened places
 # The wide path starts at the taper's own wire point, so the net stays one connected wire. The router's own
-# checker judges a box 5 um around each one, and any marker stops the flow.
+# checker judges a box 5 um around each one, and any marker stops the flow. Tapers within 5 um of a pad pin keep
+# the router's width, because the pad's own metal beside the pin leaves no room for the trunk rule.
 proc widen_trunk_tapers {folder} {
   set boxes {}
+  set at_pads 0
   foreach net [rule_nets] {
-    set segments [default_width_segments $net]
+    set segments {}
+    foreach segment [default_width_segments $net] {
+      lassign $segment layer junction x y end_x end_y
+      if {[near_pad_pin $net $x $y [dbu 5.0]] || [near_pad_pin $net $end_x $end_y [dbu 5.0]]} {
+        incr at_pads
+      } else {
+        lappend segments $segment
+      }
+    }
     if {![llength $segments]} continue
     set ndr [$net getNonDefaultRule]
     set encoder [odb::dbWireEncoder]
@@ -844,13 +856,70 @@ proc widen_trunk_tapers {folder} {
     incr markers [regexp -all -line {^violation type:} [read $channel]]
     close $channel
   }
-  puts "widened [llength $boxes] pin access tapers to the trunk rule, $markers markers around them"
+  puts "widened [llength $boxes] pin access tapers to the trunk rule, left $at_pads at pad pins, $markers markers around them"
   if {$markers} {
     error "$markers routing markers around the widened tapers"
   }
 }
 
-proc route_eco_edits {before folder} {
+# Put a diode beside every logic gate that the router reads above a share of the antenna limit
+# The router's check reads some long nets up to 2% below the sign-off deck, and its own repair acts only where its
+# check fails. Only gates whose required cumulative ratio is the plain limit (no diode yet) are protected.
+proc protect_marginal_antennas {folder share limit} {
+  set block [ord::get_db_block]
+  set report [file join $folder antennas_verbose.txt]
+  check_antennas -verbose -report_file $report
+  set channel [open $report]
+  set net ""
+  set pin ""
+  set ratio ""
+  set parsed 0
+  set marginal [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set ratio ""
+    } elseif {[regexp {^\s*Cumulative area ratio:\s+([-0-9.eE+]+)} $line -> ratio]} {
+      incr parsed
+    } elseif {[regexp {^\s*Required ratio:\s+([-0-9.eE+]+)\s+\(Cumulative area\)} $line -> required]} {
+      if {$ratio ne "" && $pin ne "" && $required <= $limit && $ratio > $share * $required} {
+        dict set marginal $pin $net
+      }
+      set ratio ""
+    }
+  }
+  close $channel
+  if {!$parsed} {
+    error "no cumulative area ratio read from $report"
+  }
+  set added 0
+  dict for {pin net_name} $marginal {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "antenna report names $pin on $net_name, which the database does not hold"
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    set diode [new_cell $::antenna_diode antenna_guard_$added]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    incr added
+  }
+  puts "read $parsed cumulative ratios, added $added diodes at gates over [expr {round($share * 100)}]% of $limit"
+  return $added
+}
+
+proc route_eco_edits {before folder {protect 1}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -891,7 +960,18 @@ proc route_eco_edits {before folder} {
   }
   route_broken_trunks $route_arguments
   widen_trunk_tapers $folder
-  check_antennas -report_file $folder/antennas.txt
   global_connect
+
+  # Protect the gates near the antenna limit, then route their diodes
+  if {$protect} {
+    set guarded [cell_places]
+    global_route -start_incremental
+    if {[protect_marginal_antennas $folder $::antenna_guard_share $::antenna_guard_limit]} {
+      route_eco_edits $guarded $folder 0
+      return
+    }
+    global_route -end_incremental
+  }
+  check_antennas -report_file $folder/antennas.txt
   require_supplies
 }

@@ -101,6 +101,21 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Tell whether a point lies within reach of a pad cell's pin on the net
+# A pad pin's access taper runs beside the pad's own metal, so the trunk rule is not laid over it.
+proc near_pad_pin {net x y reach} {
+  foreach iterm [$net getITerms] {
+    if {![string match PAD* [[[$iterm getInst] getMaster] getType]]} continue
+    set box [$iterm getBBox]
+    set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {$dx + $dy <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # List unconstrained endpoints, inputs and outputs with no delay, unclocked registers, loops and
 # generated clocks that miss their master; clock source ports count as timed
 proc unconstrained_findings {} {
