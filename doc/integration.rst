@@ -162,7 +162,7 @@ frequency. The clock uncertainty in the constraints must cover the jitter of you
      - asynchronous to core_clk and adc_clk
    * - out_clk
      - output
-     - 35 MHz, 6.25 MHz in scan shift
+     - 35 MHz in func and bist, the divider flops' chain data in scan shift
      - 0.2 ns, 0.05 ns
      - core_clk divided by four, rising with a core_clk edge
 
@@ -172,7 +172,8 @@ soft_valid and rx_lock are launched by registers on the divided clock at the ris
 launches out_clk, and you sample them on the next rising edge of out_clk. out_clk is held low while
 rst_n is low. Its first rising edge comes with the fourth rising edge of core_clk after rst_n rises
 (the fifth if the divider's reset synchronizer resolves late, and the second in test mode). It keeps
-running through rx_reset and in every mode.
+running through rx_reset and in functional and BIST modes. In scan shift it follows the divider's
+flops in their scan chain.
 
 In test mode the chip clocks every register from core_clk through its clock muxes and does not use
 adc_clk or ring_clk.
@@ -219,7 +220,13 @@ minimum of 0 ns on an output means that it does not change before the edge that 
      -
      - 0 ns, 12.5 ns into 10 pF
      - change 0 to 37.5 ns after the edge
-   * - rst_n, bist_en, test_mode, scan_en, scan_in[3:0]
+   * - rst_n
+     - core_clk
+     - 0 ns, 0 ns, with the pin to every reset synchronizer bounded by 7.1428 ns and hold not
+       timed
+     -
+     - any time, asynchronous
+   * - bist_en, test_mode, scan_en, scan_in[3:0]
      - core_clk
      - 0 ns, 1.786 ns
      -
@@ -234,8 +241,9 @@ In scan shift every port but core_clk and out_clk has 10 ns each way against cor
 quarter of its 40 ns period, with 10 pF on every output. Inputs may then change up to 10 ns after a
 rising edge of core_clk, and outputs settle 10 ns before the next one.
 
-rst_n and bist_en are asynchronous to every clock and synchronized inside the chip, so your board
-need not align them with core_clk. test_mode must stay static while the chip runs.
+rst_n is asynchronous to every clock and released into each domain by a synchronizer, so your board
+need not align it with core_clk. bist_en passes a synchronizer too, but it is constrained to the
+quarter-period budget above. test_mode must stay static while the chip runs.
 
 The 10 pF load is beyond the output pad's rated maximum capacitance but within its timing tables,
 and the timing is checked at that load. A heavier trace or receiver load eats into the budgets
@@ -273,7 +281,7 @@ Bring the chip up in this order:
    earlier frame can lose its first bits and is then discarded.
 #. Write the configuration registers. The chip moves every configuration register into the core
    after reset and starts reception only then. STATUS[0] (config_loaded) reads 1 from that point,
-   which comes within about 3.9 us of rst_n rising.
+   which comes 71 ring_clk edges (about 3.55 us) after rst_n rises.
 #. rx_lock rises once a subcarrier has locked, and soft decisions follow on soft_valid.
 
 You can restart reception without losing the ring's configuration by setting and then clearing

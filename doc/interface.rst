@@ -122,7 +122,8 @@ the bit number appended for a bus (``u_pad_adc_data_9``).
      - IOPadIn
      - north 11
      - asynchronous, synchronized per domain
-     - a quarter period each way against core_clk at its pin
+     - no alignment with a clock, released into every reset synchronizer within one core_clk
+       period (7.1428 ns) of its pin
    * - scan_out[3:0]
      - out
      - IOPadOut16mA
@@ -206,7 +207,8 @@ Output bus
 
 gain, soft, soft_valid and rx_lock change after the rising edge of out_clk, and you sample them on
 the next rising edge of out_clk. out_clk runs at core_clk divided by four (35 MHz at 140 MHz) in
-every mode.
+functional and BIST modes. In scan shift it follows the divider's two flops, which are links of a
+scan chain, and after a capture its phase is what the chain left.
 
 .. list-table:: Output signals
    :header-rows: 1
@@ -217,14 +219,20 @@ every mode.
    * - gain[4:0]
      - gain code of the external amplifier, 16 in reset, about 1 dB per step
    * - soft[3:0]
-     - two's complement soft decision from -8 to 7, soft[3] is the decided bit (1 for a
-       transmitted 1), loaded in the cycle that soft_valid marks and held until the next one
+     - two's complement soft decision from -8 to 7, loaded in the cycle that soft_valid marks and
+       held until the next one. soft[3] is the decided bit in the polarity of the reference
+       subcarrier's Costas lock
    * - soft_valid
      - high for exactly one out_clk cycle per new soft decision, 2 Mb/s on average, following the
        transmitter's symbol clock
    * - rx_lock
      - high while a reference subcarrier exists, that is while at least one enabled subcarrier
        is locked
+
+BPSK leaves the carrier's sign open, so the whole stream comes out inverted when the reference
+subcarrier locked on the opposite phase. The stream keeps its polarity when another subcarrier takes
+over as reference and can change when a new reference starts it. You resolve the polarity above the
+chip, for example by differential coding or a known pattern.
 
 BIST pads
 ~~~~~~~~~
@@ -235,7 +243,9 @@ pipeline 2,564 core cycles after the first cycle in which it sees the synchroniz
 bist_done rises two or three ring_clk edges later, after its synchronizer. bist_fail changes on the
 same ring edge as bist_done and never changes while bist_done stays high. Both pads are driven from
 ring-domain registers, and you read them against ring_clk. Both fall when bist_en falls, and they
-are 0 while the core is in reset. A fall of bist_en before done drops the run.
+are 0 while the core is in reset. A fall of bist_en before done drops the run. A core reset (rst_n
+or rx_reset) that ends while bist_en is high starts a new run, because the synchronized bist_en then
+rises from its reset value.
 
 Scan pads
 ~~~~~~~~~
@@ -423,8 +433,9 @@ ring-side shadow, never the core copy.
    * - 0x18 + k
      - SC_STATUS_k
      - RO core
-     - [0] locked, [1] aligned, [2] inverted, [15:8] weight, [31:16] carrier frequency correction
-       bits [23:8]
+     - [0] locked, [1] aligned, [2] inverted, [15:8] weight, [31:16] bits [23:8] of the signed
+       24-bit carrier frequency correction in NCO word units, so one unit is 256 NCO steps (about
+       1.53 kHz), and offsets of 1,795 Hz and -2,008 Hz read 1 and -2
      - 0
      - k < N (SC_STATUS_0 to SC_STATUS_4)
    * - 0x20

@@ -10,16 +10,18 @@ signal-to-noise ratio, into one stream of 4-bit soft decisions at 2 Mb/s. It als
 code of the external amplifier.
 
 The chip is built in IHP SG13G2 as one flat level named ``simrx``. The top module ``simrx_top``
-holds the pad ring and one ``simrx_core``. The core runs at 140 MHz, contains about 32,000 cells and
-seven SRAMs, and keeps the pinout of the receiver that it replaces.
+holds the pad ring and one ``simrx_core``. The core runs at 140 MHz and keeps the pinout of the
+receiver that it replaces. The plan's six subcarriers, seven SRAMs and about 32,000 cells became five
+subcarriers and six SRAMs at the first synthesis (see `Sizes from the first synthesis`_).
 
 Timing is checked in every mode at the slow corner slow_1p08V_125C with maximum RC, which is also
 the corner of the supply targets, and at the fast corner fast_1p32V_m40C with minimum RC. The corner
 list also holds the typical corner typ_1p20V_25C.
 
 The number of subcarriers is the package parameter ``simrx_pkg::NUM_SUBCARRIERS`` (written N below).
-Its range is 5 to 8 and the planned value is 6. All figures in this document that depend on N are
-given for N = 6 unless stated otherwise.
+Its range is 5 to 8, the plan's value was 6, and the chip is built with N = 5. Figures that depend on
+N are given for N = 5, with the rule for any N where the text states one, and a figure marked N = 6
+is the plan's.
 
 Signal path
 -----------
@@ -111,19 +113,30 @@ gain of 2^((code - 16) / 6), about 1 dB per step.
 The loop reacts fast to surges. An over-range sample steps the gain down by one at once, and so does
 a near-full-scale count that exceeds the high target inside a window. Inside the core the new gain
 is seen two cycles after the sample that caused it. After such a step the 256 following accepted
-samples (2.56 us) are ignored, and a fresh window starts after them.
+samples (2.56 us) are ignored, and a fresh window starts after them. An attack ends its window, and
+AGC_STATUS then holds that window's counts, the attacking sample included. Both counts saturate at
+4095, so a high target of 4095 never causes an attack from the count. At gain 0 an attack leaves the
+gain at 0 and still starts the 256 ignored samples and a fresh window.
 
 The loop reacts slowly to fades. At the end of a window with no over-range sample, a near-full-scale
-count below the low target and a peak below threshold x 57 / 64 (399 at reset), a quiet-window
+count below the low target and a peak below (threshold x 57) >> 6 (399 at reset), a quiet-window
 counter advances. A quiet window that finds the counter equal to AGC_DECAY steps the gain up by one
-and clears the counter instead. Any other window clears the counter and holds the gain. When an
-attack and a step up fall in the same cycle, the attack wins. The factor 57 / 64 is 2^(-1/6)
+and clears the counter instead, and the next window follows at once, with no ignored samples. Any
+other window clears the counter and holds the gain. The counter has 4 bits and wraps, so lowering
+AGC_DECAY below a running count delays the next step up until the count wraps. When an attack and a
+step up fall in the same cycle, the attack wins. The factor 57 / 64 is 2^(-1/6)
 rounded, so a peak that qualifies for a step up stays below the threshold after the 1 dB step. With
 the reset values the gain rises by at most 1 dB every 16 windows (0.66 ms).
 
-A steady signal whose peak lies between 399 and 447 therefore holds the gain without clipping. With
-agc_enable cleared the gain code is manual_gain from CONTROL, the counting goes on, and setting
-agc_enable again starts from that gain. The gain code never goes below 0 or above 31.
+A steady signal whose peak lies between 399 and 447 therefore holds the gain without clipping. The
+gain code never goes below 0 or above 31.
+
+With agc_enable cleared, windows, attacks with their ignored samples, AGC_STATUS and the quiet-window
+counter go on as with it set, and only the gain code is held at manual_gain from CONTROL. The gain
+code follows manual_gain from the cycle in which CONTROL reaches the core, also before
+config_loaded. manual_gain acts only while agc_enable is cleared. A CONTROL write that sets
+agc_enable resumes from the gain code in use before the write, and a manual_gain written in the same
+write is not applied.
 
 Front ends
 ~~~~~~~~~~
@@ -477,7 +490,8 @@ at once. A word contributes if its tag equals t, its subcarrier takes part and t
 subcarrier's first_tag. Because the tag is one bit wider than the address, a word left from 256
 symbols earlier never matches. With S the sum of weight x soft and W the sum of the weights over the
 contributing words, the soft decision is S / W / 16 rounded half away from zero and limited to the
-range -8 to 7, as a 4-bit two's complement value. Bit 3 is the decided bit (1 for a transmitted 1).
+range -8 to 7, as a 4-bit two's complement value. Bit 3 is the decided bit in the polarity of the
+reference's Costas lock, which the interface specification (section Output bus) describes.
 W = 0 gives 0, and so does a small negative S that rounds to zero. The output rate follows the
 transmitter's symbol clock, one decision in about 70 core cycles, and each decision is held for at
 least N + 11 core cycles (16 at N = 5). A release in progress is dropped without output if the
@@ -519,8 +533,8 @@ Ibisbill-SIMRX interface specification.
 Memory BIST
 ~~~~~~~~~~~
 
-A rising edge of bist_en, synchronized into the core, starts March C- over all seven SRAMs at once
-through their BIST ports, at full speed, with solid backgrounds over 256 addresses.
+A rising edge of bist_en, synchronized into the core, starts March C- over all SRAMs (six at N = 5)
+at once through their BIST ports, at full speed, with solid backgrounds over 256 addresses.
 
 .. list-table:: March C- elements
    :header-rows: 1
@@ -612,7 +626,8 @@ Clocks
 The hand-off sheet gives no uncertainty for the ring clock, and it takes the larger of the two given
 (0.3 ns setup). When test_mode is high, the clock muxes feed core_clk to the ADC, ring and divided
 domains, and scan sees one clock. The out_clk pad is driven from the divider ahead of its mux, which
-keeps out_clk at core_clk divided by four in every mode.
+keeps out_clk at core_clk divided by four in functional and BIST modes. In scan shift out_clk follows
+the divider's flops in their scan chain.
 
 A clock gate (sg13g2_slgcp_1 with its scan enable on scan_en) sits in front of each register group
 with a common enable: the CIC comb and FIR stages of each front end, each state row of the loop
@@ -716,9 +731,9 @@ request, empties its read queue, marks all shadows dirty and sets CONFIG_DONE pe
 does the same.
 
 When the core's ready flag reaches the ring, the ring moves all 6 + N shadows across in address
-order and then writes CONFIG_DONE, 13 transfers of 6 ring edges at N = 6. config_loaded rises 76
-ring edges after the edge that ends the frame clearing rx_reset, and 77 ring edges after rst_n rises
-(about 3.9 us). The decimation counter, front ends, loop engine, AGC, combiner and fade log run only
+order and then writes CONFIG_DONE, 7 + N transfers of 6 ring edges (12 at N = 5). config_loaded
+rises 6 (7 + N) - 2 ring edges after the edge that ends the frame clearing rx_reset (70 at N = 5),
+and one edge more after rst_n rises (71 at N = 5, about 3.55 us). The decimation counter, front ends, loop engine, AGC, combiner and fade log run only
 while config_loaded = 1, so no front end runs on a reset frequency word. The core copies have the
 same reset values as the shadows.
 
@@ -762,7 +777,7 @@ area, divided by the starting utilization of 52%. The plan's unit estimates give
 pad 180 um, core ring and clearance 50 um), which gives a die of about 3,020 x 1,650 um. The bands
 below are sized from their units' cell area at about 55% local density.
 
-.. list-table:: Floorplan (core coordinates, origin south-west, N = 6)
+.. list-table:: Planned floorplan (core coordinates, origin south-west, N = 6)
    :header-rows: 1
    :widths: 25 75
 
@@ -773,16 +788,17 @@ below are sized from their units' cell area at about 55% local density.
    * - y 645 to 790 um
      - SRAM channel with read capture registers, combiner, BIST compare and SRAM write registers
    * - y 525 to 645 um
-     - SRAM row B in MX, pins facing north into the channel, two 256x32 macros and the 256x64
-       fade log, 60 um apart
+     - SRAM row B in MX, pins facing north into the channel, the 256x64 fade log and the 256x32
+       macros after the fourth (two at N = 6, one at N = 5), 60 um apart
    * - y 360 to 525 um
      - loop engine in the middle, AGC and adc_capture toward the ADC pads, reg_ring toward the
        west ring pads, mbist and the fade logger below row B
    * - y 0 to 360 um
      - front ends in index order from west to east, about 380 um each, under the ADC bus
 
-The 256x32 macro measures 416.64 x 118.78 um and the 256x64 macro 784.48 x 118.78 um, and the seven
-macros of N = 6 take 390,112 um2. Row A is 1,847 um long and row B 1,738 um. All macro pins lie on
+The 256x32 macro measures 416.64 x 118.78 um and the 256x64 macro 784.48 x 118.78 um, and the six
+macros of N = 5 take 340,623 um2 (seven take 390,112 um2 at N = 6). Row A is 1,847 um long, and row
+B 1,261 um at N = 5 (1,738 um at N = 6). All macro pins lie on
 Metal2 along one long edge, and the channel between the rows takes both pin edges. Each read capture
 register therefore sits within the channel height of its macro. Each macro has a 20 um halo, and
 soft placement blockages fill the 60 um gaps so that routes reach the channel through them. No macro
@@ -1350,7 +1366,7 @@ All clock gates take scan_en on their test enable, and all flops shift with scan
 muxes make all domains run on core_clk in test mode, and the reset synchronizers pass rst_n through,
 as described in `Resets`_.
 
-BIST is the test of the seven SRAMs (see `Memory BIST`_). The SRAM BIST ports are driven only by
+BIST is the test of the SRAMs (see `Memory BIST`_). The SRAM BIST ports are driven only by
 ``mbist``.
 
 Verification plan

@@ -173,7 +173,8 @@ module simrx_core
     .clk_out (div4_clk)
   );
 
-  // forward the divided clock ahead of the test mux so that it is a quarter of core_clk in every mode
+  // Forward the divided clock from ahead of the test mux. The divider's flops are scan chain links, so in
+  // scan shift out_clk carries their shifted data.
   assign out_clk = div4_raw_buffered;
 
   // synchronize resets per domain
