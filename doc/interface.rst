@@ -578,6 +578,12 @@ Where requests meet
    * - Alignment search while the reference changes, either subcarrier unlocks or BIST starts
      - The result is dropped and the search is requested again. A condition that first holds in
        the search's last cycle does not drop it.
+   * - Alignment search while the reference's decisions fail before it unlocks
+     - The search is rejected, which leaves the subcarrier's alignment and inversion as they were.
+       Its next search is requested 255 of its symbols later if it is aligned, and 48 if not.
+   * - Search result and takeover of the reference by the searched subcarrier in one cycle
+     - The result is applied and the subcarrier becomes the reference, aligned. An accepted result
+       sets its count and inversion in that cycle, and the release tag goes on without a jump.
    * - Ring read of a core register while the core is in reset
      - The response is {0, address, 0}.
    * - Ring write of an RW register while the core is in reset

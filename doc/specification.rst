@@ -446,22 +446,25 @@ in sc_enable.
 The lowest-indexed locked subcarrier becomes the reference when none exists. It is marked aligned
 and not inverted, its count is kept, and the release tag restarts from its next tag. If the
 reference unlocks, the lowest-indexed other subcarrier that is locked and aligned takes over with no
-jump in the count. With none, the next to lock becomes the reference one cycle later. A subcarrier
-that unlocks loses its alignment.
+jump in the count. With none, the next to lock becomes the reference one cycle later.
 
-Each other locked subcarrier is aligned to the reference by a search. A search is requested 48
-symbols after the subcarrier locks, and again every 255 of its symbols while it stays aligned. One
-search runs at a time, and the lowest-indexed request starts first. It compares 32 hard decisions of
-the subcarrier, those 16 to 47 symbols old, with the newest 63 decisions of the reference (corrected
-for the reference's own inversion) at offsets from -16 to +15 symbols. The subcarrier can therefore
-lead or lag by up to 16 symbols. Each offset gets the correlation 32 minus twice the number of
+Each other locked subcarrier is aligned to the reference by a search. Its symbols are counted from
+when it locks and again from each search result applied to it, and a search is requested when that
+count reaches 48 while the subcarrier is not aligned, or 255 while it is aligned. One search runs at
+a time, and the lowest-indexed request starts first. It compares 32 hard decisions of the
+subcarrier, those 16 to 47 symbols old, with the newest 63 decisions of the reference (corrected for
+the reference's own inversion) at offsets from -16 to +15 symbols. The subcarrier can therefore lead
+or lag by up to 16 symbols. Each offset gets the correlation 32 minus twice the number of
 disagreements. The first offset with the largest absolute correlation wins, and it is accepted only
 if that magnitude is at least 28, which allows two disagreements (or, for a negative peak, two
 agreements). A negative peak marks the subcarrier inverted, because its Costas loop locked 180
 degrees from the reference. The subcarrier's count is then set so that equal transmitted symbols
-carry equal tags. A rejected search clears the alignment. The search takes 35 cycles, and its result
-is dropped if meanwhile the subcarrier or the reference unlocks, the reference changes or BIST
-starts. The search is then requested again.
+carry equal tags. A rejected search leaves the alignment and inversion as they were, because a
+reference whose newest decisions fail before it unlocks makes a search fail just as a misaligned
+subcarrier does. A subcarrier loses its alignment when it unlocks and at no other time, so the
+reference is always aligned. The search takes 35 cycles, and its result is dropped if meanwhile the
+subcarrier or the reference unlocks, the reference changes or BIST starts. The search is then
+requested again.
 
 Whenever an accepted search changes a subcarrier's alignment (a first alignment, a new offset or a
 new inversion), the combiner records first_tag, the first tag written under the new alignment, and

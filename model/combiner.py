@@ -180,8 +180,6 @@ class Combiner:
                 lane.fresh = True
                 self.log.append((time, 'align', k, (delta + 256) % TAG_MODULO - 256, negative))
         else:
-            lane.aligned = False
-            lane.fresh = False
             self.log.append((time, 'search rejected', k))
         lane.timer = increment
 

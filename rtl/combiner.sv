@@ -154,8 +154,10 @@ module combiner #(
   assign search_apply = search_done;
 
   // Register the drop condition to keep the reference multiplexer off the
-  // result path. A condition in the last search cycle is not seen, which is
-  // safe because an unlock there clears the alignment in the same cycle.
+  // result path. A condition in the last search cycle is not seen. That is
+  // safe because an unlock there clears the alignment in the same cycle and a
+  // rejection clears none, so a subcarrier that takes over as reference in
+  // that cycle stays aligned.
   logic search_drop;
 
   assign search_drop = search_busy && !search_finishing
@@ -439,7 +441,9 @@ module combiner #(
           fresh[k] <= 1'b0;
         end
 
-        // apply a search result
+        // Apply a search result. A rejection keeps the present alignment,
+        // because a reference whose own decisions fail makes a search fail
+        // just as a misaligned subcarrier does.
         if (apply_here[k]) begin
           timer[k] <= 8'(event_hit[k]);
           if (search_accept) begin
@@ -450,9 +454,6 @@ module combiner #(
               first_tag[k] <= aligned_count[k];
               fresh[k] <= 1'b1;
             end
-          end else begin
-            aligned[k] <= 1'b0;
-            fresh[k] <= 1'b0;
           end
         end
 

@@ -164,8 +164,10 @@ module reg_ring
             ring_read_value = shadow_word[j];
           end
         end
-        if (cmd_addr[6:3] == ADDR_SC_STATUS[6:3]) begin
-          core_address = 1'b1;
+        for (int k = 0; k < N; k++) begin
+          if (cmd_addr == 7'(ADDR_SC_STATUS + k)) begin
+            core_address = 1'b1;
+          end
         end
       end
     endcase

@@ -279,8 +279,6 @@ def lock_index(result, mask, after=0):
             state[k] = [False, False]
         elif kind in ('align', 'reference'):
             state[k][1] = True
-        elif kind == 'search rejected':
-            state[k][1] = False
         sample = simrx_model.sample_of_cycle(time)
         if sample >= after and all(v[0] and v[1] for v in state.values()):
             return sample
