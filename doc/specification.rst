@@ -293,7 +293,14 @@ correction, which the NCO applies on each accepted sample. The Gardner detector 
 (In_prev_strobe - In_strobe) at strobes, which is negative when the strobes are late. Its
 proportional term P >>> timing_kp (limited to plus or minus 4096, in units of 2^-16 of a sample)
 shortens or lengthens the step of the strobe, and its integral term accumulates (P << 8) >>>
-timing_ki into the timing integrator, whose value shifted right by 8 corrects each step.
+timing_ki into the timing integrator, whose value shifted right by 8 corrects each step. The timing
+integrator is limited to plus or minus 24,576, as derived under Loop gains.
+
+A normalized sample at the scaler's limit (511 or -512) means that the amplitude estimate lags far
+behind the signal, as when a subcarrier returns from a fade, and the limited samples then magnify
+the detector outputs. An integrator therefore takes no increment from a strobe at which one of its
+detector's inputs is at the limit: In or Qn for the frequency correction, and In_mid,
+In_prev_strobe or In for the timing integrator. The proportional terms still act.
 
 The SNR estimate is the deviation D, an average (shift 5) of \| \|In\| - 256 \| at strobes, which
 starts at 256 after reset. The combining weight is read from a 32-entry table indexed by min(D, 255)
@@ -358,6 +365,18 @@ would give a damping of 0.82, does not fit the 4-bit field.
      - 9.1 kHz
 
 The loop delay of 10 core cycles is 0.14 of a symbol period and does not move these figures.
+
+The timing loop holds a transmitter symbol clock within plus or minus 1,000 ppm of 2 MBd, measured
+against the ADC sample clock, with no symbol added or dropped. The timing integrator shifted right by
+8 corrects each step in units of 2^-16 of a sample, so a rate offset r needs an integrator value of
+r x 2^24, which is 16,777 at 1,000 ppm. The integrator is limited to plus or minus 24,576 (about
+1,465 ppm). The margin of about 7,800 above 16,777 covers the integrator's own noise, which swings it
+by up to about 6,500 around its mean in case ppm_fast.
+
+The limit must also stay below the rate that the proportional term alone can hold, or the
+integrator can wind up to a value at which the loop slips continuously instead of pulling it back.
+For a roughly sinusoidal S-curve the Gardner output peaks near 87,350 / pi = 27,800, which moves the
+strobe by 217 units per symbol and holds about 1,650 ppm.
 
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~

@@ -5,6 +5,7 @@ from .front_end import saturate, wrap
 ONE = 1 << 16
 EMA_SHIFT = 5
 AMPLITUDE_FLOOR = 16
+TIMING_LIMIT = 24576
 AMPLITUDE_RESET = 8192
 DEVIATION_RESET = 8192
 
@@ -45,6 +46,10 @@ def normalize(value, amplitude_acc, enabled=True):
     mantissa = ((amplitude << (11 - exponent)) >> 5) & 63
     product = value * RECIPROCAL[mantissa]
     return clamp(((product >> exponent) + 1) >> 1, -512, 511)
+
+
+def limited(value):
+    return value == 511 or value == -512
 
 
 def magnitude(i, q):
@@ -127,10 +132,10 @@ class LoopEngine:
             return mu + ONE + step_integral
         st.strobe_next = False
 
-        # run the Costas detector and the carrier loop
+        # run the Costas detector and the carrier loop, integrating only unlimited samples
         carrier_error = -norm_q if norm_i < 0 else norm_q
-        st.carrier_integrator = clamp(st.carrier_integrator + ((carrier_error << 8) >> self.carrier_ki),
-                                      -(1 << 31), (1 << 31) - 1)
+        carrier_increment = 0 if limited(norm_i) or limited(norm_q) else (carrier_error << 8) >> self.carrier_ki
+        st.carrier_integrator = clamp(st.carrier_integrator + carrier_increment, -(1 << 31), (1 << 31) - 1)
         phase_step = wrap(carrier_error << self.carrier_kp, 24)
         delay = SECOND_UPDATE_DELAY if second else FIRST_UPDATE_DELAY
         updates.append((sample_index + delay, wrap(st.carrier_integrator >> 8, 24), phase_step))
@@ -139,7 +144,10 @@ class LoopEngine:
         gardner = st.mid_i * (st.strobe_i - norm_i)
         proportional = clamp(gardner >> self.timing_kp, -4096, 4095)
         increment = clamp((gardner << 8) >> self.timing_ki, -(1 << 21), (1 << 21) - 1)
-        st.timing_integrator = clamp(st.timing_integrator + increment, -(1 << 20), (1 << 20) - 1)
+        # hold the integrator while a detector input is limited
+        if limited(st.mid_i) or limited(st.strobe_i) or limited(norm_i):
+            increment = 0
+        st.timing_integrator = clamp(st.timing_integrator + increment, -TIMING_LIMIT, TIMING_LIMIT)
         st.strobe_i = norm_i
 
         # update the amplitude, deviation and lock estimates

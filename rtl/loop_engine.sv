@@ -310,6 +310,17 @@ module loop_engine
   assign deviation_sample = deviation_offset[10] ? 9'(-deviation_offset) : 9'(deviation_offset);
   assign lock_sample = signed'({1'b0, abs_norm_i}) - signed'({1'b0, abs_norm_q});
 
+  // Hold both integrators while a detector input sits at the scaler's limit. The amplitude
+  // estimate then lags far behind the signal (a return from a fade), so the limited samples
+  // magnify the detector outputs and would wind the integrators up.
+  logic limited_i;
+  logic limited_q;
+  logic limited_strobe;
+
+  assign limited_i = s6_norm_i[8:0] == {9{!s6_norm_i[9]}};
+  assign limited_q = s6_norm_q[8:0] == {9{!s6_norm_q[9]}};
+  assign limited_strobe = row_strobe_i[stage_index[6]][8:0] == {9{!row_strobe_i[stage_index[6]][9]}};
+
   logic signed [9:0]  s7_norm_i;
   logic signed [9:0]  s7_mid_i;
   logic [16:0]        s7_amplitude;
@@ -322,6 +333,8 @@ module loop_engine
   logic [8:0]         s7_deviation_sample;
   logic signed [10:0] s7_lock_sample;
   logic [11:0]        s7_magnitude;
+  logic               s7_carrier_hold;
+  logic               s7_timing_hold;
 
   always_ff @(posedge stage_clk[7] or negedge rst_n) begin
     if (!rst_n) begin
@@ -337,6 +350,8 @@ module loop_engine
       s7_deviation_sample <= '0;
       s7_lock_sample <= '0;
       s7_magnitude <= '0;
+      s7_carrier_hold <= 1'b0;
+      s7_timing_hold <= 1'b0;
     end else begin
       s7_norm_i <= s6_norm_i;
       s7_mid_i <= row_mid_i[stage_index[6]];
@@ -350,6 +365,8 @@ module loop_engine
       s7_deviation_sample <= deviation_sample;
       s7_lock_sample <= lock_sample;
       s7_magnitude <= s6_magnitude;
+      s7_carrier_hold <= limited_i || limited_q;
+      s7_timing_hold <= limited_i || limited_strobe;
     end
   end
 
@@ -362,9 +379,11 @@ module loop_engine
   logic signed [15:0] lock_metric_next;
   logic [7:0]         weight_before;
   logic signed [18:0] mu_base;
+  logic               timing_hold;
 
   assign gardner_product = s7_mid_i * s7_gardner_difference;
-  assign carrier_increment = (19'(s7_costas_error) <<< 8) >>> carrier_ki;
+  assign carrier_increment = s7_carrier_hold ? 19'sd0 : ((19'(s7_costas_error) <<< 8) >>> carrier_ki);
+  assign timing_hold = s7_timing_hold || (s7_mid_i[8:0] == {9{!s7_mid_i[9]}});
   assign phase_step = 24'(s7_costas_error) << carrier_kp;
 
   assign amplitude_next = s7_amplitude - (s7_amplitude >> 5) + 17'(s7_magnitude);
@@ -387,6 +406,7 @@ module loop_engine
   logic signed [18:0] s8_mu_base;
   logic signed [31:0] s8_carrier;
   logic               s8_locked;
+  logic               s8_timing_hold;
 
   always_ff @(posedge stage_clk[8] or negedge rst_n) begin
     if (!rst_n) begin
@@ -401,6 +421,7 @@ module loop_engine
       s8_mu_base <= '0;
       s8_carrier <= '0;
       s8_locked <= 1'b0;
+      s8_timing_hold <= 1'b0;
     end else begin
       s8_norm_i <= s7_norm_i;
       s8_gardner_product <= gardner_product;
@@ -413,6 +434,7 @@ module loop_engine
       s8_mu_base <= mu_base;
       s8_carrier <= row_carrier_integrator[stage_index[7]];
       s8_locked <= locked[stage_index[7]];
+      s8_timing_hold <= timing_hold;
     end
   end
 
@@ -448,7 +470,9 @@ module loop_engine
     end else begin
       proportional = proportional_shifted[12:0];
     end
-    if (integral_shifted > 29'sd2097151) begin
+    if (s8_timing_hold) begin
+      integral_increment = 22'sd0;
+    end else if (integral_shifted > 29'sd2097151) begin
       integral_increment = 22'sd2097151;
     end else if (integral_shifted < -29'sd2097152) begin
       integral_increment = -22'sd2097152;
@@ -529,11 +553,12 @@ module loop_engine
 
   assign timing_sum = 23'(s9_timing_integrator) + 23'(s9_integral_increment);
 
+  // limit the integrator to about 1,465 ppm
   always_comb begin
-    if (timing_sum > 23'sd1048575) begin
-      timing_next = 21'sd1048575;
-    end else if (timing_sum < -23'sd1048576) begin
-      timing_next = -21'sd1048576;
+    if (timing_sum > 23'sd24576) begin
+      timing_next = 21'sd24576;
+    end else if (timing_sum < -23'sd24576) begin
+      timing_next = -21'sd24576;
     end else begin
       timing_next = timing_sum[20:0];
     end
