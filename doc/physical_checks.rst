@@ -218,9 +218,12 @@ hierarchical reference. The kit cells behind the RTL wrappers take the models in
 For each NCO update, the monitor counts the cycles from the last cycle in which that subcarrier's
 front end asserted ``out_valid`` to the cycle in which its NCO registers hold the update, that is one
 more than the cycle in which the update load is asserted. Only strobe interpolants update the NCO, so
-midpoint interpolants have no latency to measure. Updates from first interpolants must take at most
-12 cycles. Updates from second interpolants wait for the first by design, and their distribution is
-reported separately. A run whose bench does not pass also fails the check.
+midpoint interpolants have no latency to measure. Every update is judged, whether it comes from the
+first or the second interpolant of its sample. The specification's limit holds without contention,
+so the monitor takes off each cycle in which the subcarrier's entry was ready at the engine input
+(``ready``) but another entry was issued, and reports how many updates waited so. Every update must
+then take at most 12 cycles. The check fails when no update from a second interpolant is seen, since
+the runs would then not cover them, and when a run's bench does not pass.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -229,9 +232,7 @@ reported separately. A run whose bench does not pass also fails the check.
    * - Figure
      - Meaning
    * - ``loop_latency_cycles``
-     - worst first-interpolant latency over all runs
-   * - ``loop_latency_second_cycles``
-     - worst second-interpolant latency
+     - worst latency of any NCO update over all runs, cycles lost to contention taken off
 
 Routing layers
 --------------

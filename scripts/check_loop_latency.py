@@ -57,7 +57,7 @@ def build():
 # Read the monitor's summary lines from one run
 def parse(log_path):
     text = log_path.read_text()
-    summary = {"first": {"bins": {}}, "second": {"bins": {}}}
+    summary = {"first": {"bins": {}}, "second": {"bins": {}}, "contended": None}
     header = None
     for line in text.splitlines():
         if not line.startswith("LATENCY "):
@@ -76,8 +76,12 @@ def parse(log_path):
         if match:
             summary[match.group(1)]["bins"][int(match.group(2))] = int(match.group(3))
             continue
+        match = re.fullmatch(r"LATENCY contended count (\d+) lost (\d+) raw (\d+)", line)
+        if match:
+            summary["contended"] = [int(value) for value in match.groups()]
+            continue
         fail(f"{log_path.name}: unparsed line: {' '.join(fields)}")
-    if header is None or "count" not in summary["first"] or "count" not in summary["second"]:
+    if header is None or summary["contended"] is None or "count" not in summary["first"] or "count" not in summary["second"]:
         fail(f"{log_path.name}: the monitor's summary is missing")
     for kind in ("first", "second"):
         if sum(summary[kind]["bins"].values()) != summary[kind]["count"]:
@@ -93,6 +97,7 @@ binary = build()
 failures = []
 worst_first = 0
 worst_second = 0
+second_total = 0
 for test in TESTS:
     case = ROOT / "tests" / "cases" / test
     if not case.is_dir():
@@ -110,6 +115,7 @@ for test in TESTS:
     subcarriers, samples, cycles, unmatched = header
     first = summary["first"]
     second = summary["second"]
+    contended, lost, raw = summary["contended"]
     if first["count"] == 0:
         fail(f"{test}: no NCO update from a first interpolant was seen")
     if unmatched:
@@ -117,13 +123,21 @@ for test in TESTS:
     print(f"{test}: {subcarriers} subcarriers, {samples} decimated samples in {cycles} core cycles")
     print(f"{test}: first interpolants, {first['count']} updates, max {first['max']} cycles ({distribution(first['bins'])})")
     print(f"{test}: second interpolants, {second['count']} updates, max {second['max']} cycles ({distribution(second['bins'])})")
+    print(f"{test}: {contended} updates waited behind other entries, at most {lost} cycles, {raw} cycles before they were taken off")
     worst_first = max(worst_first, first["max"])
     worst_second = max(worst_second, second["max"])
+    second_total += second["count"]
 
-print(f"FIGURE loop_latency_cycles {worst_first}")
-print(f"FIGURE loop_latency_second_cycles {worst_second}")
+# Judge every update, second interpolants included
+worst = max(worst_first, worst_second)
+print(f"worst first interpolant {worst_first} cycles, worst second interpolant {worst_second} cycles")
+print(f"FIGURE loop_latency_cycles {worst}")
+if second_total == 0:
+    failures.append("no NCO update from a second interpolant was seen, so the runs do not cover them")
 if worst_first > LIMIT_CYCLES:
-    failures.append(f"{worst_first} cycles from a decimated sample to its NCO update, over {LIMIT_CYCLES}")
+    failures.append(f"{worst_first} cycles from a decimated sample to the NCO update of its first interpolant, over {LIMIT_CYCLES}")
+if worst_second > LIMIT_CYCLES:
+    failures.append(f"{worst_second} cycles from a decimated sample to the NCO update of its second interpolant, over {LIMIT_CYCLES}")
 if failures:
     fail("; ".join(failures))
-print(f"pass loop_latency: {worst_first} cycles, within {LIMIT_CYCLES}")
+print(f"pass loop_latency: every NCO update within {worst} cycles of its decimated sample, limit {LIMIT_CYCLES}")
