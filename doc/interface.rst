@@ -552,7 +552,7 @@ Where requests meet
        before reception resumes.
    * - New samples and pending second interpolants at the loop engine input
      - A newly arriving sample is issued first. Otherwise the pending entry of the lowest-indexed
-       subcarrier with no interpolant in the pipeline is issued. No pending entry is lost.
+       subcarrier is issued. No pending entry is lost.
    * - Two front ends delivering
      - Never in one cycle, because front end k delivers after the accepted sample with phase25 =
        k.

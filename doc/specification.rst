@@ -270,10 +270,16 @@ The timing position mu has 17 bits with 1.0 = 65,536 and gives the place of the 
 after prev. A sample that arrives with mu at least 1.0 is a skip, which yields no interpolant and
 lowers mu by 1.0. Otherwise the sample yields a linear interpolant y = prev + ((mu (cur - prev)) >>>
 16) on both rails, and mu advances by the interpolant step, which is 1.0 plus the timing correction.
-If the advanced mu is still below 1.0, the same pair of samples needs a second interpolant. It waits
-as the pending entry of its subcarrier and is issued only after the first has written back. The
-pipeline therefore never holds two interpolants of one subcarrier and needs no bypass of its own
-state. Interpolants alternate between on-time strobes and midpoints.
+If the advanced mu is still below 1.0, the same pair of samples needs a second interpolant, which
+waits as the pending entry of its subcarrier. Interpolants alternate between on-time strobes and
+midpoints. A midpoint that follows a strobe is set pending at the strobe's write-back. A midpoint
+itself changes only mu, the strobe flag and the stored midpoint value, and its step is 1.0 plus the
+timing trim (the timing integrator shifted right by 8). The state row therefore shows when the
+sample arrives whether a strobe must follow the midpoint (mu plus the trim below 0), and the strobe
+is set pending in that cycle. It can be issued while the midpoint is still in the pipeline. Until
+the midpoint has written back, the strobe's mu (mu + 1.0 + trim) is formed from the state row's mu
+and trim, and its midpoint value is taken from the midpoint's own stage 7, 8 or 9. The pipeline
+holds at most two interpolants of one subcarrier, a midpoint and the strobe behind it.
 
 The interpolated samples are multiplied by the reciprocal of the subcarrier's amplitude estimate
 before both detectors, so that a signal of any amplitude arrives at about 254 (In, Qn, 10 bits). The
@@ -396,22 +402,27 @@ register stages and takes 10 cycles.
      -
 
 Because the decimation phases are offset, the samples of different subcarriers reach the engine in
-different cycles, and the latency without contention is the latency seen in operation.
+different cycles, and a first interpolant never waits at the engine input.
 
-A second interpolant can be issued in cycle 10 at the earliest, after the first has written back,
-and its NCO update follows in cycle 19, 20 cycles after the sample that caused it. A subcarrier must
-leave at least 21 cycles between samples while a second interpolant is pending, and its samples are
-at least 25 accepted samples (33 core cycles) apart.
+Only strobes update the NCO. A strobe that follows a midpoint of the same sample can be issued in
+cycle 1, and the NCO register takes its update in cycle 11. Each cycle in which another entry takes
+the engine input first delays it by one cycle, and such a wait is contention, which the limit leaves
+out. A midpoint that follows a strobe is issued in cycle 10 at the earliest, after the strobe has
+written back. A subcarrier must leave at least 21 cycles between samples while a second interpolant
+is pending, and its samples are at least 25 accepted samples (33 core cycles) apart.
 
 Engine input order
 ~~~~~~~~~~~~~~~~~~
 
 Each subcarrier has one pending entry for a second interpolant and a busy bit, which is set when one
-of its entries is issued and cleared at that entry's write-back. In each cycle the engine input
-issues at most one entry, in this order:
+of its entries is issued and cleared at the next write-back of that subcarrier. In each cycle the
+engine input issues at most one entry, in this order:
 
 #. a newly arriving sample (at most one arrives per cycle),
-#. otherwise the pending entry of the lowest-indexed subcarrier whose busy bit is clear.
+#. otherwise the pending entry of the lowest-indexed subcarrier.
+
+A pending strobe that is issued while its subcarrier is busy follows its midpoint through the
+pipeline, as section Loop engine describes.
 
 A pending entry is never dropped, except when its subcarrier is disabled or the core stops. A new
 sample of a subcarrier never arrives while that subcarrier is pending or busy, because its samples
@@ -1401,8 +1412,9 @@ power.
    * - test=test_mode
      - the test clock muxes, the reset bypass and the rx_reset mask
 
-The RTL carries assertions that no two front ends deliver in one cycle, that a subcarrier never has
-two interpolants in the pipeline, that no pending entry is lost, and that a new sample never arrives
+The RTL carries assertions that no two front ends deliver in one cycle, that a subcarrier has at
+most two interpolants in the pipeline, that a midpoint's write-back agrees with the strobe set
+pending when its sample arrived, that no pending entry is lost, and that a new sample never arrives
 for a subcarrier that is pending or busy.
 
 The installed sign-off command runs all of its checks, at all corners and modes. The project's own

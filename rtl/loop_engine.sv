@@ -60,6 +60,8 @@ module loop_engine
   logic [N-1:0] mid_load;
   logic [N-1:0] issue_load;
   logic [N-1:0] issue_second;
+  logic [N-1:0] second_due;
+  logic [11:0]  second_mu [N];
 
   // pipeline control, index 1 to 9 by stage
   logic       stage_valid [1:STAGES];
@@ -68,6 +70,8 @@ module loop_engine
   logic       stage_skip [2:STAGES];
   logic       stage_strobe [2:STAGES];
   logic       stage_clk [2:STAGES];
+  logic       stage_early;
+  logic [11:0] early_mu;
 
   logic       issue_valid;
   logic [2:0] issue_index;
@@ -78,7 +82,7 @@ module loop_engine
   // pick a new sample first, else the lowest ready second entry
   assign active = sc_enable & {N{run}};
   assign accept = in_valid & active;
-  assign ready = pending & ~busy & active;
+  assign ready = pending & active;
 
   always_comb begin
     new_index = '0;
@@ -126,11 +130,23 @@ module loop_engine
         stage_new[s] <= stage_new[s-1];
       end
       stage_skip[2] <= stage_new[1] && row_mu[stage_index[1]][16];
-      stage_strobe[2] <= row_strobe_next[stage_index[1]];
+      stage_strobe[2] <= row_strobe_next[stage_index[1]] || stage_early;
       for (int s = 3; s <= STAGES; s++) begin
         stage_skip[s] <= stage_skip[s-1];
         stage_strobe[s] <= stage_strobe[s-1];
       end
+    end
+  end
+
+  // Hold the mu of a second entry issued while its first is still in flight. That first is a
+  // midpoint, which has not yet written the strobe flag and mu that this entry needs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_early <= 1'b0;
+      early_mu <= '0;
+    end else begin
+      stage_early <= |(issue_second & busy);
+      early_mu <= second_mu[second_index];
     end
   end
 
@@ -190,7 +206,7 @@ module loop_engine
       s2_previous_q <= read_previous_q;
       s2_difference_i <= difference_i;
       s2_difference_q <= difference_q;
-      s2_mu_fraction <= row_mu[stage_index[1]][15:0];
+      s2_mu_fraction <= stage_early ? {4'hF, early_mu} : row_mu[stage_index[1]][15:0];
       s2_exponent <= exponent;
       s2_recip_index <= amplitude_normalized[10:5];
     end
@@ -301,6 +317,11 @@ module loop_engine
   logic signed [10:0] deviation_offset;
   logic [8:0]         deviation_sample;
   logic signed [10:0] lock_sample;
+  logic               behind_7;
+  logic               behind_8;
+  logic               behind_9;
+  logic signed [9:0]  mid_read;
+  logic [16:0]        mu_read;
 
   assign costas_error = s6_norm_i[9] ? -11'(s6_norm_q) : 11'(s6_norm_q);
   assign gardner_difference = 11'(row_strobe_i[stage_index[6]]) - 11'(s6_norm_i);
@@ -339,11 +360,11 @@ module loop_engine
       s7_magnitude <= '0;
     end else begin
       s7_norm_i <= s6_norm_i;
-      s7_mid_i <= row_mid_i[stage_index[6]];
+      s7_mid_i <= mid_read;
       s7_amplitude <= row_amplitude[stage_index[6]];
       s7_deviation <= row_deviation[stage_index[6]];
       s7_lock_metric <= row_lock_metric[stage_index[6]];
-      s7_mu <= row_mu[stage_index[6]];
+      s7_mu <= mu_read;
       s7_timing_step_trim <= 13'(row_timing_integrator[stage_index[6]] >>> 8);
       s7_costas_error <= costas_error;
       s7_gardner_difference <= gardner_difference;
@@ -601,8 +622,38 @@ module loop_engine
 
     loop_weight u_weight (.deviation(row_deviation[k]), .weight(weight[k]));
 
+    // Find whether the next sample yields a midpoint and then a strobe from the same pair. The
+    // midpoint's step is 1.0 plus the integrator's trim, so mu + trim below zero needs a second
+    // interpolant at mu + 1.0 + trim, which lies between 0xF000 and 0xFFFF.
+    logic [12:0] midpoint_sum;
+
+    assign midpoint_sum = 13'(row_mu[k][11:0]) + 13'(row_timing_integrator[k][19:8]);
+    assign second_due[k] = !row_strobe_next[k] && (row_mu[k][16:12] == 5'd0) && row_timing_integrator[k][20] && !midpoint_sum[12];
+    assign second_mu[k] = midpoint_sum[11:0];
+
     assign freq_corr[k] = row_carrier_integrator[k][31:8];
   end
+
+  // Read around the state rows while a second entry follows its midpoint closely, since the
+  // midpoint writes its value, mu and strobe flag back only in stage 9. The row's own mu and trim
+  // still give the strobe's mu until then.
+  assign behind_7 = stage_valid[7] && (stage_index[7] == stage_index[6]);
+  assign behind_8 = stage_valid[8] && (stage_index[8] == stage_index[6]);
+  assign behind_9 = stage_valid[9] && (stage_index[9] == stage_index[6]);
+
+  always_comb begin
+    if (behind_7) begin
+      mid_read = s7_norm_i;
+    end else if (behind_8) begin
+      mid_read = s8_norm_i;
+    end else if (behind_9) begin
+      mid_read = s9_norm_i;
+    end else begin
+      mid_read = row_mid_i[stage_index[6]];
+    end
+  end
+
+  assign mu_read = (behind_7 || behind_8 || behind_9) ? {5'b01111, second_mu[stage_index[6]]} : row_mu[stage_index[6]];
 
   // busy, pending and lock flags
   logic [N-1:0] busy_next;
@@ -612,7 +663,8 @@ module loop_engine
   always_comb begin
     for (int k = 0; k < N; k++) begin
       busy_next[k] = (busy[k] && !timing_load[k]) || issue_load[k];
-      pending_next[k] = active[k] && ((pending[k] && !issue_second[k]) || (timing_load[k] && set_pending));
+      pending_next[k] = active[k] && ((pending[k] && !issue_second[k]) || (accept[k] && second_due[k])
+                                      || (timing_load[k] && set_pending && stage_strobe[9]));
       locked_next[k] = active[k] && (strobe_load[k] ? s9_lock : locked[k]);
     end
   end
@@ -643,14 +695,19 @@ module loop_engine
       end
     end
 
-    // never two interpolants of one subcarrier in the pipeline
-    a_one_in_flight: assert property (@(posedge clk) disable iff (!rst_n) $countones(in_flight) <= 1);
+    // at most a midpoint and the strobe behind it in the pipeline
+    a_two_in_flight: assert property (@(posedge clk) disable iff (!rst_n) $countones(in_flight) <= 2);
+
+    // a midpoint's write-back agrees with the second entry set when its sample arrived
+    a_early_second: assert property (@(posedge clk) disable iff (!rst_n)
+      !(timing_load[k] && active[k] && stage_new[9] && !stage_skip[9] && !stage_strobe[9])
+      || (set_pending == (pending[k] || $countones(in_flight) == 2)));
 
     // no new sample while a second entry waits or runs
-    a_sample_spacing: assert property (@(posedge clk) disable iff (!rst_n) !accept[k] || (!pending[k] && !busy[k]));
+    a_sample_spacing: assert property (@(posedge clk) disable iff (!rst_n) !accept[k] || (!pending[k] && !busy[k] && in_flight == '0));
 
     // a pending entry is never overwritten or dropped
-    a_pending_kept: assert property (@(posedge clk) disable iff (!rst_n) !(timing_load[k] && set_pending) || !pending[k]);
+    a_pending_kept: assert property (@(posedge clk) disable iff (!rst_n) !(timing_load[k] && set_pending && stage_strobe[9]) || !pending[k]);
     a_pending_issued: assert property (@(posedge clk) disable iff (!rst_n) !(pending[k] && !issue_second[k] && active[k]) || pending_next[k]);
   end
 
