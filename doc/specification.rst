@@ -1354,10 +1354,13 @@ The specification and a Python reference model come before the RTL. The referenc
 bit-exact vectors of the front ends, the loop engine and the combiner, and it runs the loop step
 responses. The self-checking testbench of ``simrx_top`` is written from this specification and the
 interface specification by an engineer other than the RTL's author. It checks the soft decisions
-against the transmitted bit stream and against the model's vectors. Its workload run prints ``FIGURE
-soft_kbps N``, the soft decisions per millisecond of simulated time over the locked part of the run,
-and the goal is 1,990 in every run that prints it. The workload run also gives the activity for
-power.
+against the transmitted bit stream and against the model's vectors. The cases of clean
+subcarriers that go off (reference_fade and search_fade) are judged against the transmitted bits
+alone, so that a symbol added or dropped shows even where the model drops it too. From lock on,
+every decision must be the bit at one fixed offset with no error, and only a turn of the whole
+stream when a new reference starts is accepted. The workload run prints ``FIGURE soft_kbps N``,
+the soft decisions per millisecond of simulated time over the locked part of the run, and the goal
+is 1,990 in every run that prints it. The workload run also gives the activity for power.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1370,7 +1373,10 @@ power.
        in order, soft values against the model, fade log records read over the ring, power activity
    * - test=subset
      - four of the five subcarriers enabled through CONTROL, the disabled one 6 dB stronger than
-       the others, soft_kbps, the decided bits and the lock mask in the fade log
+       the others, soft_kbps, the decided bits and the lock mask in the fade log; then case
+       search_fade, in which the reference of two clean subcarriers goes off just before the
+       other's periodic search, and every decision must be the transmitted bit at one offset
+       across the takeover
    * - test=ppm
      - a 100 ppm transmit symbol-rate offset, subcarrier delays of several symbols, two groups of
        subcarriers locked in opposite Costas phases, second interpolants that fall together, the
@@ -1381,7 +1387,10 @@ power.
    * - test=relock
      - three subcarriers, one of which fades out and relocks, then is switched off through
        CONTROL for 320 symbols and realigns by 319 symbols onto words still in its SRAM, with no
-       wrong decision around either event
+       wrong decision around either event; then case reference_fade, in which one of five clean
+       subcarriers locks with its strobes on the symbol transitions, goes off for 150 us and takes
+       over from the reference just after its return, and every decision must be the transmitted
+       bit at one offset
    * - test=agc_steady
      - a steady sine at 80% of full scale, no over-range sample once settled, the gain held
    * - test=agc_surge
@@ -1391,7 +1400,8 @@ power.
        after rx_reset
    * - test=ring
      - every register, fade log reads, frames of wrong length, writes to read-only registers, reads
-       while the core is in reset
+       while the core is in reset, the SC_STATUS addresses of absent subcarriers answered at the
+       frame's end
    * - test=resets (two seeds)
      - rst_n and rx_reset alone in mid-traffic and at their minimum lengths, together from a random
        start state, an access in the first cycle after each reset ends

@@ -11,14 +11,14 @@ PULSE_SPAN = 4
 PREROLL = 8
 
 
-def raised_cosine(t):
+def raised_cosine(t, rolloff=ROLLOFF):
     """Raised-cosine pulse, t in symbols."""
     t = np.asarray(t, dtype=float)
-    denominator = 1.0 - (2.0 * ROLLOFF * t) ** 2
+    denominator = 1.0 - (2.0 * rolloff * t) ** 2
     singular = np.abs(denominator) < 1e-9
     safe = np.where(singular, 1.0, denominator)
-    pulse = np.sinc(t) * np.cos(math.pi * ROLLOFF * t) / safe
-    limit = (math.pi / 4) * np.sinc(1.0 / (2.0 * ROLLOFF))
+    pulse = np.sinc(t) * np.cos(math.pi * rolloff * t) / safe
+    limit = (math.pi / 4) * np.sinc(1.0 / (2.0 * rolloff))
     pulse = np.where(singular, limit, pulse)
     return np.where(np.abs(t) <= PULSE_SPAN, pulse, 0.0)
 
@@ -28,7 +28,7 @@ def bit_count(samples, ppm):
     return int(duration * SYMBOL_RATE * (1 + ppm * 1e-6)) + PREROLL + 2 * PULSE_SPAN + 2
 
 
-def baseband(bits, samples, delay, ppm):
+def baseband(bits, samples, delay, ppm, rolloff=ROLLOFF):
     """Shaped BPSK symbols of one subcarrier, delayed by delay samples."""
     symbols = 1.0 - 2.0 * np.asarray(bits, dtype=float)
     rate = SYMBOL_RATE * (1 + ppm * 1e-6)
@@ -38,7 +38,7 @@ def baseband(bits, samples, delay, ppm):
     for offset in range(-PULSE_SPAN, PULSE_SPAN + 1):
         index = nearest + offset
         valid = (index >= 0) & (index < len(symbols))
-        wave += np.where(valid, symbols[np.clip(index, 0, len(symbols) - 1)], 0.0) * raised_cosine(position - index)
+        wave += np.where(valid, symbols[np.clip(index, 0, len(symbols) - 1)], 0.0) * raised_cosine(position - index, rolloff)
     return wave
 
 
@@ -84,12 +84,13 @@ def carrier_frequency(freq_word, offset_hz):
     return freq_word * SAMPLE_RATE / (1 << 24) + offset_hz
 
 
-def synthesize(samples, bits, lanes, ppm=0.0, scint=None, step=None, noise_codes=0.0, rng=None, tones=()):
+def synthesize(samples, bits, lanes, ppm=0.0, scint=None, step=None, noise_codes=0.0, rng=None, tones=(),
+               rolloff=ROLLOFF):
     """Optical signal s in 1/64 ADC code at gain 16, clipped to 16 bits."""
     n = np.arange(samples)
     total = np.zeros(samples)
     for lane in lanes:
-        wave = baseband(bits, samples, lane['delay'], ppm)
+        wave = baseband(bits, samples, lane['delay'], ppm, rolloff)
         frequency = carrier_frequency(lane['freq_word'], lane['offset'])
         carrier = np.cos(2 * math.pi * frequency * n / SAMPLE_RATE + lane['phase'])
         envelope = lane.get('envelope')

@@ -62,7 +62,7 @@ module simrx_ring_host #(
     return address == simrx_pkg::ADDR_STATUS || address == simrx_pkg::ADDR_AGC_STATUS ||
            address == simrx_pkg::ADDR_SYMBOLS || address == simrx_pkg::ADDR_FADE_DATA_LO ||
            address == simrx_pkg::ADDR_FADE_WPTR ||
-           (address >= simrx_pkg::ADDR_SC_STATUS && address < simrx_pkg::ADDR_SC_STATUS + 7'd8);
+           (address >= simrx_pkg::ADDR_SC_STATUS && address < simrx_pkg::ADDR_SC_STATUS + 7'(simrx_pkg::NUM_SUBCARRIERS));
   endfunction
 
   task automatic fail(input string text);

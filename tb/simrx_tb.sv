@@ -41,13 +41,14 @@ module simrx_tb;
     endcase
   endfunction
 
-  // Addresses that the map lists, and those read from the core through the handshake (RO core)
+  // Addresses that the map lists, and those read from the core through the handshake (RO core).
+  // SC_STATUS_k is a core register only for k < N.
   function automatic bit map_listed(input logic [6:0] address);
     return address inside {[7'h00:7'h09], [7'h10:7'h23], 7'h7F};
   endfunction
 
   function automatic bit map_core_side(input logic [6:0] address);
-    return address inside {7'h07, 7'h08, 7'h09, [7'h18:7'h1F], 7'h21, 7'h23};
+    return address inside {7'h07, 7'h08, 7'h09, [7'h18:7'h18 + 7'(N) - 7'd1], 7'h21, 7'h23};
   endfunction
 
   localparam logic [6:0] FADE_DATA_LO_ADDRESS = 7'h21;
@@ -633,6 +634,100 @@ module simrx_tb;
     return int'($signed(value));
   endfunction
 
+  // Tell whether MATCH_WINDOW decisions from one on equal the transmitted bits from a line on
+  function automatic bit window_matches(input int decision, input int line, input int polarity);
+    if (line < 0 || line + MATCH_WINDOW > bit_count || decision + MATCH_WINDOW > monitor.decisions)
+      return 1'b0;
+    for (int j = 0; j < MATCH_WINDOW; j++)
+      if ((monitor.soft_log[decision + j][3] ^ polarity[0]) != bits[line + j][0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Find the first window of decisions after a time that matches the transmitted bits
+  task automatic find_match(input string what, input realtime from, input realtime to_time);
+    int first;
+    int last;
+
+    match_found = 1'b0;
+    first = monitor.first_since(from);
+    last = monitor.first_since(to_time);
+    for (int s = first; s <= first + SKIP_LIMIT && s + MATCH_WINDOW <= last && !match_found; s++)
+      for (int o = 0; o + MATCH_WINDOW <= bit_count && !match_found; o++)
+        for (int p = 0; p < 2 && !match_found; p++)
+          if (window_matches(s, o, p)) begin
+            match_found = 1'b1;
+            match_start = s;
+            match_offset = o;
+            match_polarity = p;
+          end
+    if (!match_found)
+      fail($sformatf("%s: no %0d decisions in a row match the transmitted bits (%0d decisions from %0.1f us)",
+                     what, MATCH_WINDOW, last - first, from / 1000.0));
+  endtask
+
+  // Follow the transmitted bits from the first match to a time, without the model, whose stream
+  // may slip with the chip's. Each decision must be the bit at one fixed offset. The whole stream
+  // may turn over when a new reference starts, but an added or dropped decision moves the offset.
+  localparam int JUMP_LIMIT = 16;
+
+  task automatic check_sequence(input string what, input realtime from, input realtime to_time, input int allowed);
+    int last;
+    int line;
+    int polarity;
+    int jump;
+    int turn;
+    int bit_errors;
+    int turns;
+    int jumps;
+    bit moved;
+
+    find_match(what, from, to_time);
+    if (!match_found)
+      return;
+    last = monitor.first_since(to_time);
+    line = match_offset - match_start;
+    polarity = match_polarity;
+    bit_errors = 0;
+    turns = 0;
+    jumps = 0;
+    for (int j = match_start; j < last && line + j < bit_count; j++) begin
+      if ((monitor.soft_log[j][3] ^ polarity[0]) == bits[line + j][0])
+        continue;
+
+      // Find the offset and polarity that the decisions from here follow
+      moved = 1'b0;
+      for (int s = 0; s <= 2 * JUMP_LIMIT && !moved; s++)
+        for (int p = 0; p < 2 && !moved; p++) begin
+          jump = (s % 2 == 0) ? s / 2 : -(s + 1) / 2;
+          if (window_matches(j, line + j + jump, p)) begin
+            moved = 1'b1;
+            turn = p;
+          end
+        end
+      if (moved && jump == 0) begin
+        note($sformatf("%s: the stream turns over at decision %0d (%0.3f us)", what, j, monitor.soft_time[j] / 1000.0));
+        polarity = turn;
+        turns = turns + 1;
+      end else if (moved) begin
+        fail($sformatf("%s: decision %0d (%0.3f us) follows transmitted bit %0d, a jump of %0d symbols from the offset held since decision %0d",
+                       what, j, monitor.soft_time[j] / 1000.0, line + j + jump, jump, match_start));
+        line = line + jump;
+        polarity = turn;
+        jumps = jumps + 1;
+      end else begin
+        if (bit_errors < 5)
+          note($sformatf("%s: decision %0d (%0.3f us) is %h, transmitted bit %0d is %0d", what, j,
+                         monitor.soft_time[j] / 1000.0, monitor.soft_log[j], line + j, bits[line + j][0]));
+        bit_errors = bit_errors + 1;
+      end
+    end
+    note($sformatf("%s: decisions %0d to %0d against the transmitted bits: %0d jumps, %0d turns, %0d bit errors (allowed %0d)",
+                   what, match_start, last - 1, jumps, turns, bit_errors, allowed));
+    if (bit_errors > allowed)
+      fail($sformatf("%s: %0d bit errors against the transmitted bits", what, bit_errors));
+  endtask
+
   // Find the decided bits in the transmitted stream and check every later one. Up to
   // SKIP_LIMIT decisions may come before the first match. BPSK leaves the reference's phase
   // open, and the chip's start phases differ from the model's, so a stream decided in the
@@ -645,7 +740,6 @@ module simrx_tb;
     int start;
     int offset;
     int polarity;
-    bit found;
     int bit_errors;
     int soft_outliers;
     int soft_worst;
@@ -656,30 +750,14 @@ module simrx_tb;
     string sense;
 
     checked = 0;
-    match_found = 1'b0;
     first = monitor.first_since(from);
     last = monitor.first_since(to_time);
-    found = 1'b0;
-    for (int s = first; s <= first + SKIP_LIMIT && s + MATCH_WINDOW <= last && !found; s++)
-      for (int o = 0; o + MATCH_WINDOW <= bit_count && !found; o++)
-        for (int p = 0; p < 2 && !found; p++) begin
-          found = 1'b1;
-          for (int j = 0; j < MATCH_WINDOW && found; j++)
-            if ((monitor.soft_log[s + j][3] ^ p[0]) != bits[o + j][0])
-              found = 1'b0;
-          start = s;
-          offset = o;
-          polarity = p;
-        end
-    if (!found) begin
-      fail($sformatf("%s: no %0d decisions in a row match the transmitted bits (%0d decisions from %0.1f us)",
-                     what, MATCH_WINDOW, last - first, from / 1000.0));
+    find_match(what, from, to_time);
+    if (!match_found)
       return;
-    end
-    match_found = 1'b1;
-    match_start = start;
-    match_offset = offset;
-    match_polarity = polarity;
+    start = match_start;
+    offset = match_offset;
+    polarity = match_polarity;
 
     bit_errors = 0;
     soft_outliers = 0;
@@ -940,6 +1018,7 @@ module simrx_tb;
     reception_run("subset", 1'b1);
     if (enable_mask == ALL_ENABLED)
       fail("subset case enables every subcarrier");
+    run_clean_fade("search_fade");
   endtask
 
   // Opposite Costas phases must show as two groups of the inverted flag
@@ -1111,6 +1190,19 @@ module simrx_tb;
 
     wait_end_of_signal();
     check_bits("relock", lock_time, $realtime, allowed_errors, 1'b1, checked);
+    run_clean_fade("reference_fade");
+  endtask
+
+  // Clean subcarriers that fade out one at a time, the reference among them. Every decision
+  // from lock to the end must be the transmitted bit at one offset, with no error.
+  task automatic run_clean_fade(input string name);
+    realtime lock_time;
+
+    start_case(case_or(name));
+    wait_sample(lock_index);
+    lock_time = $realtime;
+    wait_end_of_signal();
+    check_sequence(name, lock_time, $realtime, 0);
   endtask
 
   // Gain that the model holds at a sample
@@ -1437,6 +1529,15 @@ module simrx_tb;
                    reads, ring.errors - errors_before));
   endtask
 
+  // Read the SC_STATUS addresses of absent subcarriers with the next frame one edge later. They
+  // are not core registers, so each answers {1, address, 0} at the edge that ends its frame.
+  task automatic check_absent_status(input string what);
+    for (int k = N; k < 8; k++)
+      ring.transfer(1'b0, ADDR_SC_STATUS + 7'(k), 32'd0, 1'b0, 1'b1, 32'd0,
+                    $sformatf("SC_STATUS_%0d %s", k, what), 1);
+    ring.flush();
+  endtask
+
   // Register ring: defaults, read-back, read-only registers, reset reads, bad frames, fade log
   task automatic run_ring();
     logic [31:0] value;
@@ -1515,6 +1616,8 @@ module simrx_tb;
         fail($sformatf("ring: SC_STATUS_%0d %08h after writes", k, value));
     end
 
+    check_absent_status("running");
+
     // Drop an answer by starting the next frame at once
     note("ring: answer dropped by an early frame");
     ring.transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1, 1'b0, 32'd0, "dropped STATUS", 1);
@@ -1574,6 +1677,7 @@ module simrx_tb;
     ring.write(ADDR_LOCK_LEVELS, 32'h0050_0090);
     ring.expect_read(ADDR_LOCK_LEVELS, 32'h0050_0090, "shadow written in reset");
     ring.expect_read(ADDR_CONTROL, control_value, "CONTROL in reset");
+    check_absent_status("in reset");
     write_control(control_value & ~32'd1);
     wait_core_ready("ring");
     ring.write(ADDR_LOCK_LEVELS, LOCK_LEVELS_RESET);
@@ -1822,6 +1926,8 @@ module simrx_tb;
       "resets":          run_resets();
       "resets_transfer": run_resets_transfer();
       "test_mode":       run_test_mode();
+      "reference_fade":  run_clean_fade("reference_fade");
+      "search_fade":     run_clean_fade("search_fade");
       default:           fail({"unknown test ", test});
     endcase
     finish_test();

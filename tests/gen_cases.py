@@ -208,6 +208,79 @@ def case_relock(rng):
                 outage=(0, OUTAGE_START, OUTAGE_END))
 
 
+# Five clean subcarriers with roll-off 1 pulses and a fixed manual gain. Subcarrier 0 is off from
+# sample 15,500 to 30,500, and the reference (subcarrier 1) goes off at 36,900, just after
+# subcarrier 0 is aligned again, so that subcarrier 0 takes over after its own return. Every
+# delay is 38 samples longer than the symbol delays below, which starts subcarrier 0's strobes
+# on the symbol transitions at the chip's own decimation phase.
+REFERENCE_FADE_SYMBOLS = [10.48, 11.61, 5.97, 11.11, 5.70, 3.0, 7.0, 9.0]
+REFERENCE_FADE_OFFSETS = [586, 1950, 91, 1743, -848, 400, -700, 1200]
+CLEAN_ROLLOFF = 1.0
+CLEAN_AMPLITUDE = 60
+CLEAN_NOISE = 1.0
+
+
+def clean_lanes(rng, samples, mask, off, shift=0):
+    """Lanes at the clean amplitude, each switched off over its list of (first, last) samples."""
+    n = np.arange(samples)
+    envelopes = []
+    for k in range(N):
+        envelope = np.ones(samples)
+        for first, last in off.get(k, []):
+            envelope[(n >= first) & (n < last)] = 0.0
+        envelopes.append(envelope)
+    amplitudes = [CLEAN_AMPLITUDE if (mask >> k) & 1 else 0 for k in range(N)]
+    delays = [50 * d + shift for d in REFERENCE_FADE_SYMBOLS]
+    return lanes_for(amplitudes, delays, REFERENCE_FADE_OFFSETS, rng.uniform(0, 2 * math.pi, N), envelopes)
+
+
+def describe_off(off):
+    return ['fade_%d off from %d to %d' % (k, first, last) for k in sorted(off) for first, last in off[k]]
+
+
+REFERENCE_FADE_SHIFT = 38
+REFERENCE_FADE_END = 49000
+
+
+def case_reference_fade(rng):
+    samples = 52000
+    mask = (1 << N) - 1
+    off = {0: [(15500, 30500)], 1: [(36900, REFERENCE_FADE_END)]}
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, 0))
+    lanes = clean_lanes(rng, samples, mask, off, REFERENCE_FADE_SHIFT)
+    signal = stimulus.synthesize(samples, bits, lanes, noise_codes=CLEAN_NOISE, rng=rng, rolloff=CLEAN_ROLLOFF)
+
+    # Cut the run after the slip, keeping the random draws of the longer signal
+    signal = signal[:REFERENCE_FADE_END]
+    config = simrx_model.Config(sc_enable=mask, agc_enable=False, manual_gain=16)
+    return dict(signal=signal, bits=bits, lanes=lanes, ppm=0.0, config=config,
+                writes=[(ADDR_CONTROL, control_word(mask, 0, 16), 0)],
+                fading=describe_off(off) + ['rolloff 1'], noise=CLEAN_NOISE)
+
+
+# Subcarriers 0 and 3 alone, clean. The reference (subcarrier 0) goes off 13.75 us before the
+# testbench sees a periodic search of subcarrier 3 start (sample 20,312), so that the search
+# meets the reference's newest decisions in noise while the reference is still locked.
+SEARCH_FADE_MASK = 0x09
+SEARCH_FADE_START = 18937
+SEARCH_FADE_END = 24000
+
+
+def case_search_fade(rng):
+    samples = 32000
+    off = {0: [(SEARCH_FADE_START, SEARCH_FADE_END)]}
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, 0))
+    lanes = clean_lanes(rng, samples, SEARCH_FADE_MASK, off)
+    signal = stimulus.synthesize(samples, bits, lanes, noise_codes=CLEAN_NOISE, rng=rng, rolloff=CLEAN_ROLLOFF)
+
+    # Cut the run after the takeover, keeping the random draws of the longer signal
+    signal = signal[:SEARCH_FADE_END]
+    config = simrx_model.Config(sc_enable=SEARCH_FADE_MASK, agc_enable=False, manual_gain=16)
+    return dict(signal=signal, bits=bits, lanes=lanes, ppm=0.0, config=config,
+                writes=[(ADDR_CONTROL, control_word(SEARCH_FADE_MASK, 0, 16), 0)],
+                fading=describe_off(off) + ['rolloff 1'], noise=CLEAN_NOISE)
+
+
 CASE_BUILDERS = {
     'workload': (case_workload, 11),
     'subset': (case_subset, 12),
@@ -216,6 +289,8 @@ CASE_BUILDERS = {
     'agc_surge': (case_agc_surge, 15),
     'relock': (case_relock, 16),
     'ppm_fast': (case_ppm_fast, 17),
+    'reference_fade': (case_reference_fade, 20),
+    'search_fade': (case_search_fade, 39),
 }
 
 

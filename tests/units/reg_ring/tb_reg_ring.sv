@@ -321,6 +321,19 @@ module tb_reg_ring;
     end
   endtask
 
+  // read the SC_STATUS addresses of absent subcarriers with a one-edge gap, which a ring-side
+  // answer must meet
+  task automatic check_absent_status(input string when);
+    logic [39:0] ignored;
+    logic [39:0] response;
+    for (int k = N; k < 8; k++) begin
+      frame(1'b0, 7'(ADDR_SC_STATUS + k), 32'h0, 40, 1, ignored);
+      frame(1'b0, ADDR_ID, 32'h0, 40, 2, response);
+      check($sformatf("SC_STATUS_%0d %s with a one-edge gap", k, when), 64'(response),
+            64'({1'b1, 7'(ADDR_SC_STATUS + k), 32'h0}));
+    end
+  endtask
+
   // return the shadow model to its reset values
   task automatic reset_model();
     for (int j = 0; j < 6; j++) begin
@@ -432,6 +445,8 @@ module tb_reg_ring;
     check("FADE_DATA_HI", 64'(response), 64'({1'b1, ADDR_FADE_DATA_HI, fade_high_model}));
     $display("  longest core read answer: %0d ring edges after the frame end", max_read_latency);
 
+    check_absent_status("running");
+
     // a core read answered before the core is done is invalid
     frame(1'b0, ADDR_STATUS, 32'h0, 40, 1, ignored);
     frame(1'b0, ADDR_ID, 32'h0, 40, 2, response);
@@ -488,6 +503,7 @@ module tb_reg_ring;
     check("config_loaded in reset", 64'(config_loaded), 64'd0);
     access(1'b0, ADDR_STATUS, 32'h0, 20, response);
     check("core read in reset", 64'(response), 64'({1'b0, ADDR_STATUS, 32'h0}));
+    check_absent_status("in reset");
     write_shadow(6, 32'h0055_AA55);
     access(1'b0, ADDR_CONTROL, 32'h0, 2, response);
     check("CONTROL in reset", 64'(response), 64'({1'b1, ADDR_CONTROL, shadow_model[0] | 32'h1}));
