@@ -59,11 +59,13 @@ covers the finding. A finding stays open until that test exists and passes.
        the first, the second reads stale state, and dropping it slips the Gardner detector by half
        a symbol.
      - medium
-     - A sample yields none, one or two interpolants, and the second is issued only after the
-       first has written back.
-     - Bench run test=ppm, and the assertion that a subcarrier never has two interpolants in the
-       pipeline
-     - closed: the assertion holds in every bench run, and case ppm_fast inside test=ppm makes all five subcarriers need a second interpolant in one decimated period, with lock, alignment and the soft stream checked against the model
+     - A sample yields none, one or two interpolants. A strobe that follows a midpoint of the same
+       sample is issued behind it with its mu taken from the row and the midpoint forwarded, and a
+       midpoint that follows a strobe waits for the strobe's write-back.
+     - Bench run test=ppm, and the assertions that a subcarrier has at most a midpoint and the
+       strobe behind it in the pipeline and that the midpoint's write-back agrees with the strobe
+       set pending at its sample
+     - closed: the assertions hold in every bench run (Verilator checks them by default), and case ppm_fast inside test=ppm makes all five subcarriers need a second interpolant in one decimated period, with lock, alignment and the soft stream checked against the model
    * - R6
      - Dividing the detector outputs once by the amplitude leaves both detector gains proportional
        to it. A 10 dB fade then cuts the timing loop bandwidth about three times.

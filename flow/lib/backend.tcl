@@ -864,7 +864,9 @@ proc widen_trunk_tapers {folder} {
 
 # Put a diode beside every logic gate that the router reads above a share of the antenna limit
 # The router's check reads some long nets up to 2% below the sign-off deck, and its own repair acts only where its
-# check fails. Only gates whose required cumulative ratio is the plain limit (no diode yet) are protected.
+# check fails. Only gates whose required cumulative ratio is the plain limit (no diode yet) are protected, and the
+# report's via layers, which have no rule, give a required ratio of 0 and are passed over. The spare cells' tie nets
+# are dont_touch and keep their own wiring.
 proc protect_marginal_antennas {folder share limit} {
   set block [ord::get_db_block]
   set report [file join $folder antennas_verbose.txt]
@@ -875,7 +877,7 @@ proc protect_marginal_antennas {folder share limit} {
   set ratio ""
   set parsed 0
   set marginal [dict create]
-  foreach line [split [read $channel] "\n"] {
+  while {[gets $channel line] >= 0} {
     if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
       set pin ""
     } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
@@ -883,7 +885,7 @@ proc protect_marginal_antennas {folder share limit} {
     } elseif {[regexp {^\s*Cumulative area ratio:\s+([-0-9.eE+]+)} $line -> ratio]} {
       incr parsed
     } elseif {[regexp {^\s*Required ratio:\s+([-0-9.eE+]+)\s+\(Cumulative area\)} $line -> required]} {
-      if {$ratio ne "" && $pin ne "" && $required <= $limit && $ratio > $share * $required} {
+      if {$ratio ne "" && $pin ne "" && $required > 0 && $required <= $limit && $ratio > $share * $required} {
         dict set marginal $pin $net
       }
       set ratio ""
@@ -908,7 +910,7 @@ proc protect_marginal_antennas {folder share limit} {
     if {$inst eq "NULL" || $net eq "NULL"} {
       error "antenna report names $pin on $net_name, which the database does not hold"
     }
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [$net isDoNotTouch] || [$net isSpecial]} continue
     set diode [new_cell $::antenna_diode antenna_guard_$added]
     [$diode findITerm A] connect $net
     $diode setLocation {*}[$inst getLocation]
