@@ -289,3 +289,16 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
        stricter antenna (1 gate at 201.1) fail
      - 67,514 counted by sign-off, 58.75%
      - ``r15_release_1_2_hardening.rst``
+   * - trial-10 (trial)
+     - 04fe406 flow with the RTL of 7ed55d7, from synthesis, 8 threads; its ECO stopped in the
+       antenna guard pass and was rerun from detailed routing with d3c582a's pass
+     - filled GDS; sign-off command's routing and parasitics; own clock-slew, trunk and stricter
+       antenna checks
+     - +0.064 after the ECO, +0.152 after the routed passes (flow's own extraction)
+     - 0.00
+     - +0.056 fast (flow's own extraction)
+     - 0 at global route
+     - routing and parasitics pass; 32 guard diodes; stricter deck no gate over 200; clock slew and
+       trunks pass
+     - 85,141 placed cells in the legalizer's count at global routing
+     - ``r16_reception_fixes_and_release_1_2.rst``

@@ -1,0 +1,181 @@
+Reception fixes, loop latency and closing run flow-9
+====================================================
+
+Simulation of ``simrx_top`` at its ports found three RTL faults: a subcarrier's timing loop could
+wind up and then slip symbols on a clean signal, a rejected alignment search against a fading
+reference could take a clean subcarrier's alignment and restart or stall the stream at the next
+takeover, and SC_STATUS_5 to SC_STATUS_7 were read through the core on a five-subcarrier chip. The
+loop latency check judged only first interpolants, whose NCO updates come in 10 cycles, while a
+second interpolant's came in 20. Closing run flow-8 had also left two routing faults and one gate
+over the stricter antenna limit. This record gives the cause and fix of each, trial trial-10 of the
+flow fixes, and closing run flow-9 of commit d3c582a.
+
+Timing loop windup
+------------------
+
+The timing integrator could take any value within plus or minus 2^20, a rate correction of about
+6%, while the proportional term can hold about 1,650 ppm (a sinusoidal S-curve of peak 87,350 / pi).
+It kept integrating while the strobes sat near the Gardner detector's unstable point during
+acquisition, and while the amplitude estimate lagged far behind a signal returning from a fade, where
+the normalized samples limit at plus or minus 511 and magnify the detector output. Past the hold
+range the loop slipped continuously instead of pulling the integrator back, and the lock flag, which
+follows the carrier loop, did not show it.
+
+The specification now states the tolerance that the loop is built for, plus or minus 1,000 ppm
+(integrator value 16,777), and the integrator is limited to plus or minus 24,576 (about 1,465 ppm),
+with about 7,800 of margin for its own noise (up to about 6,500 in case ppm_fast). Both integrators
+take no increment from a strobe at which one of their detector's inputs is at the scaler's limit,
+while the proportional terms still act. The limit flags are decoded from registered values beside the
+detectors, so no adder is added in series.
+
+A model approximation of the fade and takeover scenario (five subcarriers at 60 codes, subcarrier 0
+off from 155 to 305 us, subcarrier 1 from 369 us, 20 seeds at each of -1,000, +1,000, -50 and +50
+ppm, scratch scripts outside the repository) gave:
+
+.. list-table:: Model runs of the fade and takeover scenario
+   :header-rows: 1
+
+   * -
+     - Runs with a slip on a locked subcarrier
+     - Runs with a broken stream
+     - Subcarrier 0's integrator move after its return
+   * - before
+     - 7 of 80
+     - 2
+     - up to 53,306
+   * - after
+     - 0 of 80
+     - 0
+     - at most 16,643
+
+At plus or minus 50 ppm the model did not slip before the fix either, so the issue's exact case was
+reproduced only in the bench case below, at the bench's own timing.
+
+Search against a fading reference
+---------------------------------
+
+A rejected search cleared the searched subcarrier's alignment. While the reference fades, its
+newest decisions are noise before its lock metric falls below the lock-off level, so a search in
+that window fails against a clean subcarrier. If the reference then unlocked with no aligned
+successor, the searched subcarrier became a new reference and the release tag restarted from its
+count. If the search result landed in the very cycle in which that subcarrier took over, the new
+reference was left unaligned and no tag was released. A rejected search now leaves the alignment
+and inversion as they were, and only an unlock clears an alignment, so the reference is always
+aligned. The change removes logic. A subcarrier that is not aligned is searched again 48 symbols
+after a rejection, and an aligned one every 255 symbols, as the specification and the interface's
+table of meeting requests now say.
+
+SC_STATUS of absent subcarriers
+-------------------------------
+
+The ring's decode marked 0x18 to 0x1F as core addresses for every N, so SC_STATUS_5 to SC_STATUS_7
+waited for the core and returned valid = 0. It now marks SC_STATUS_k a core address only for k < N,
+and the absent ones answer 0 with valid = 1 at gap edge 1, also while the core is in reset.
+
+Second interpolants and the loop latency
+----------------------------------------
+
+The latency check now judges every NCO update against 12 cycles. On the RTL before the fix it
+failed:
+
+.. code-block:: text
+
+   FIGURE loop_latency_cycles 20
+   FAIL loop_latency: 20 cycles from a decimated sample to the NCO update of its second interpolant, over 12
+
+Only strobes update the NCO, and a midpoint changes only mu, the strobe flag and the stored midpoint
+value. A strobe that follows a midpoint of the same sample is therefore known when the sample
+arrives, set pending at once and issued behind the midpoint, with its mu formed from the state row
+and the midpoint forwarded from stage 7, 8 or 9. A midpoint that follows a strobe still waits for
+the strobe's write-back. This was the first attempt, and it met the target:
+
+.. code-block:: text
+
+   ppm: second interpolants, 13 updates, max 11 cycles (11 cycles: 13)
+   ppm: 9 updates waited behind other entries, at most 3 cycles, 14 cycles before they were taken off
+   FIGURE loop_latency_cycles 11
+   pass loop_latency: every NCO update within 11 cycles of its decimated sample, limit 12
+
+The target excludes contention, so the check takes off the cycles in which another entry took the
+engine input first. In operation a strobe can wait up to 3 cycles behind a neighbouring front end's
+new sample (14 cycles in all in test=ppm).
+
+Tests
+-----
+
+Each fault has a test that fails on the RTL before its fix and passes after it:
+
+.. list-table:: New tests
+   :header-rows: 1
+
+   * - Test
+     - Before the fixes
+   * - case ``reference_fade`` at the end of bench run test=relock: the issue's fade and takeover,
+       the stream judged against the transmitted bits (no jump of the count, inversion allowed)
+     - ``BENCH FAIL 1708.684 us: reference_fade: decision 3189 (1683.934 us) follows transmitted bit
+       881, a jump of 1 symbols from the offset held since decision 2409``
+   * - case ``search_fade`` at the end of bench run test=subset: sc_enable 0x09, the reference fades
+       while subcarrier 3's periodic search runs
+     - ``BENCH FAIL 1258.684 us: search_fade: 1 bit errors against the transmitted bits``
+   * - bench run test=ring and ``tests/units/reg_ring``: SC_STATUS_5 to SC_STATUS_7 read with a
+       one-edge gap, running and in reset
+     - ``BENCH FAIL 35.220 us: ring: read 1d answered invalid`` (11 errors), and ``FAIL reg_ring: 6
+       of 2557 checks failed``
+   * - own check ``make check-loop-latency``
+     - ``FAIL loop_latency: 20 cycles ...`` (above)
+
+On the fixed RTL the bench passes 17 of 17 items (all 12 runs), and the unit test 2,557 checks.
+The bench's twelve runs take about 36 s of their 40 s budget.
+
+Flow fixes
+----------
+
+Flow-8 failed sign-off on two Metal2 shorts where the flow had widened the core_clk root's pin
+taper over the pad's own metal, and on ``clock_balance_0_net``, two abutting balance buffers joined
+only by widened pin tapers, which the extractor split in two. Its stricter antenna deck found one
+gate at 201.1 that the router read just under the limit. The flow now places each balance buffer
+halfway between the tree head and its present driver, leaves a taper within 5 um of a pad pin at the
+router's width (the trunk check counts it as that pin's access), and ends every routing of the ECO
+stage with a pass that puts a diode beside each logic gate that the router reads over 90% of the
+limit of 200.
+
+Trial trial-10 ran these changes with the RTL before the reception fixes, from synthesis, at 8
+threads. Its first ECO stopped in the diode pass (ODB-0373): the verbose report gives via layers a
+required ratio of 0, which the pass read as exceeded at every gate, and the first such gate sat on a
+spare group's dont_touch tie net. With only layers that carry a cumulative-area rule judged and
+dont_touch nets left alone, the same report marks 32 gates. Rerun from detailed routing, the ECO
+added the 32 diodes, routed them, and ended with no antenna violation in the router's check:
+
+.. code-block:: text
+
+   widened 6 pin access tapers to the trunk rule, left 1 at pad pins, 0 markers around them
+   read 1298027 cumulative ratios, added 32 diodes at gates over 90% of 200
+   eco          extracted      slow  setup WNS    0.064 ns  TNS      0.000 ns
+   eco          extracted      fast  hold  WNS    0.032 ns  TNS      0.000 ns
+
+The two routed repair passes took setup to +0.152 ns and fast-corner hold to +0.056 ns on the flow's
+own extraction (the second pass found nothing to repair, and neither pass added a guard diode). On
+trial-10's filled GDS and final database:
+
+.. code-block:: text
+
+   routing      0 shorts, 0 violations, 0 of 83617 signal nets open; fails only on its pending row
+   parasitics   0 of 83574 loaded nets have no or partial parasitics, at each corner
+   pass clock_trunks: 59 segments on 7 nets at twice minimum width or more, 1 pad pin access segments at the router's width
+   pass clock_slew: every judged tree pin within its figure at typ_1p20V_25C (func 12728, shift 12719, bist 12728 pins)
+   FIGURE antenna_gates_over_200 0
+   pass antenna_strict: no gate over 200 and no other marker in the stricter deck
+
+The sign-off command ran only its lock, routing and parasitics groups on trial-10 (each failed only
+because ``signoff/pending`` still named it, so both rows were dropped before flow-9's sign-off
+step). The stricter deck took 41.5 minutes on one thread beside the closing run.
+
+Closing run flow-9
+------------------
+
+FLOW9
+
+What is open and what was not checked
+-------------------------------------
+
+OPEN

@@ -11,23 +11,24 @@ subcarriers, six SRAMs and a pad ring in the previous part's pinout.
 ![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-8)](runs/simrx_plan.png)
 
 Release 1.1, commit d77dcb1, is signed off: its closing run flow-7 gives `SIGNOFF PASS simrx: 29
-passed` and every own check passes (section Release 1.1). The flow has since gained antenna diodes
-at the SRAM inputs, spare cell groups, a clock tree built to a slew figure at every tree pin, and
-repair passes on the ECO's routed wires. Its closing run flow-8, `make signoff` from a fresh clone
-of commit 4348c1f with the locked limits beside it, builds the full-size chip from RTL through scan,
-clock trees, routing, the ECO sessions, fill and a GDS with pad ring and seal ring, then runs the
-whole sign-off command, the own checks and the view check. It does not sign off: `SIGNOFF FAIL simrx
-(not signed off): 27 passed; failed: routing, parasitics`, and the own clock-slew and stricter
-antenna checks fail. The four misses stand in `signoff/pending` and are described below (section
-Closing runs). Release 1.2 is therefore not made. Commits after 4348c1f change only run records and
-documents.
+passed` and every own check passes (section Release 1.1). Since then the RTL has had three reception
+faults fixed and the second interpolants brought within the 12-cycle carrier loop target (record
+`r16_reception_fixes_and_release_1_2.rst`), and the flow has gained antenna diodes at the SRAM
+inputs, spare cell groups, a clock tree built to a slew figure at every tree pin, repair passes on
+the ECO's routed wires, and the fixes of flow-8's two routing faults and its antenna gate. Closing
+run flow-9 of this RTL and flow (commit d3c582a) has not finished, so the figures below are still
+those of flow-8, on the RTL before the fixes, unless a row says otherwise.
 
 RTL freeze: die 3,428.64 x 1,814.40 um, core 2,688.48 x 1,073.52 um at (370.08, 370.44) um in the
 die, from the first synthesis's area at 52% starting utilization (Ibisbill-SIMRX specification,
-section RTL freeze). Two RTL changes followed freeze, each for a reason that a check gave: the loop
-engine's state rows now take their reset values while a subcarrier is inactive (a failing bench
-comparison, record `r11_bench_closure.rst`), and the combiner keeps its own BIST flag and subtracts
-the alignment search's counts a cycle later (the longest setup path, record `r10_setup_margin.rst`).
+section RTL freeze). The RTL changes after freeze each have a reason that a check or a simulation
+gave: the loop engine's state rows take their reset values while a subcarrier is inactive (a failing
+bench comparison, record `r11_bench_closure.rst`), the combiner keeps its own BIST flag and subtracts
+the alignment search's counts a cycle later (the longest setup path, record `r10_setup_margin.rst`),
+and record `r16_reception_fixes_and_release_1_2.rst` gives four more: the timing integrator is
+limited to the stated plus or minus 1,000 ppm tolerance and both loop integrators hold on limited
+samples, a rejected alignment search keeps the alignment, the ring answers SC_STATUS of absent
+subcarriers itself, and a strobe that follows a midpoint is issued behind it.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ another run. The figures of release 1.1 are in record `r14_final_run_and_antenna
 | Parasitics of every loaded net | extracted and connected | **fails**: `clock_balance_0_net` extracted in two pieces (pending) | flow-8 |
 | Routing rules | no violation | **fails**: 2 Metal2 shorts between the core_clk root and its pad (pending) | flow-8 |
 | Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | **fails**: 1 gate at 201.1 (a clock gate's enable input), none over 220, no SRAM gate (pending); release 1.1 had 7 over 200, worst 257.5 | own checks of flow-8 |
-| Carrier loop latency in operation | at most 12 core cycles | 10 cycles | own checks of flow-8 |
+| Carrier loop latency without contention, every NCO update | at most 12 core cycles | 11 cycles (second interpolants included; a strobe waits up to 3 cycles more behind another front end's sample) | `make check-loop-latency` on commit d3c582a's RTL |
 | Static IR drop at 1.25 times peak, both workloads | 2% per rail | BIST is the peak (96.2 mW against 73.2 mW functional, pads left out); at 1.25 times it VDD 0.714% and VSS 0.799%, functional 0.804% | own checks of flow-8 |
 | Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | worst 84.3% of the derated limit (functional workload scaled to 1.25 times the BIST peak, VSS); BIST 54.4% | own checks of flow-8 on the sign-off command's currents |
 | Clock root and first-level trunks | twice minimum width | pass: 43 segments on 7 nets, all at 2.00 times minimum width or more, pin-access tapers widened | own checks of flow-8 |
@@ -92,11 +93,11 @@ What flow-8 misses, each a row of `signoff/pending`:
 - `antenna_strict` (own check): one gate at 201.1, a clock gate's enable input on a long net that
   the router's own check passes narrowly. The six SRAM input gates of release 1.1 are gone.
 
-The fixes for the first two are in the flow's trunk handling (leave tapers inside a pad cell at
-the router's width, and keep the balance buffers from abutting the tree head or route such a net
-without the widening). The fix for the last, a diode at every gate that the router reads over 90%
-of the antenna limit, cleared a trial database in a scratch session. None of them is in the flow
-yet.
+The flow now leaves a taper within 5 um of a pad pin at the router's width, places each balance
+buffer halfway between the tree head and its driver, and puts a diode at every gate that the router
+reads over 90% of the antenna limit after each ECO routing. Trial trial-10 of these changes passes
+the sign-off command's routing and parasitics groups and the own clock-slew, trunk and stricter
+antenna checks (record `r16_reception_fixes_and_release_1_2.rst`).
 
 Weaknesses found and not failing:
 
