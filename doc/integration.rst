@@ -401,9 +401,10 @@ project's own constraints, in the ``constraints`` folder.
 Sign-off status
 ---------------
 
-Release 1.1 (commit d77dcb1) is signed off. The current flow, which adds antenna diodes at the
-SRAM inputs, spare cells and a rebuilt clock tree, is not signed off yet: its open items are listed
-in ``signoff/pending`` and in the README. The views are written from the last routed database, and
+Release 1.1 (commit d77dcb1) is signed off. The current RTL and flow, which fix three reception
+faults, bring every NCO update within 12 cycles and add antenna diodes, spare cells and a rebuilt
+clock tree, are not signed off yet. Their open items are listed in ``signoff/pending`` and in the
+README. The views are written from the last routed database, and
 the figures that the sign-off runs give can change with each run.
 
 Spare cells

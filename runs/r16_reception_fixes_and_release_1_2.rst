@@ -173,9 +173,28 @@ step). The stricter deck took 41.5 minutes on one thread beside the closing run.
 Closing run flow-9
 ------------------
 
-FLOW9
+Flow-9 is ``make signoff`` from a fresh clone of d3c582a in a folder with the locked limits beside
+it, 8 threads. Its results follow here once it ends.
 
 What is open and what was not checked
 -------------------------------------
 
-OPEN
+- The new bench cases ``reference_fade`` and ``search_fade`` were tuned to the RTL before the fixes
+  (delays 38 samples longer than the issue's, seeds chosen by scanning runs), and the bench does not
+  check that the fault scenario is reached once the fixes change the loop's timing. ``search_fade``
+  failed before the fix on one bit error only. The issue's input (b) and its N = 8 runs are not in the
+  bench.
+- The timing limit bounds the acquisition windup but does not remove it, and the carrier frequency
+  integrator keeps its full range with only the hold on limited samples, because the specification
+  states no carrier-offset tolerance. The hold also fires on noise peaks at low SNR (5 to 34 held
+  strobes per subcarrier in cases workload and relock). In case relock subcarrier 2 now locks later,
+  and the bench's mid-run weight window no longer holds a weight of subcarrier 0.
+- A subcarrier whose alignment is wrong and whose own decisions fail stays aligned until it unlocks
+  or a later search accepts. A search against a failing reference can still accept at a wrong offset
+  by chance (at least 28 of 32 chance matches at one of 32 offsets, about 8e-6 a search).
+- Control mutant 99 (``search_accept`` stuck at 1 in the logic of ``first_tag``) survives. It writes
+  ``first_tag`` on a rejected search, which is read only while ``fresh`` is set, and ``fresh`` is set
+  only together with a new ``first_tag``. This argues it equivalent, but the proof did not decide it.
+  Control mutants 100, 105 and 109 survive as before.
+- The loop engine changes were synthesized alone with generic cells before the layout, and not timed on
+  wires before flow-9.
