@@ -48,7 +48,7 @@ ppm, scratch scripts outside the repository) gave:
      - 0
      - at most 16,643
 
-At plus or minus 50 ppm the model did not slip before the fix either, so the issue's exact case was
+At plus or minus 50 ppm the model did not slip before the fix either, so the reported case was
 reproduced only in the bench case below, at the bench's own timing.
 
 Search against a fading reference
@@ -110,7 +110,7 @@ Each fault has a test that fails on the RTL before its fix and passes after it:
 
    * - Test
      - Before the fixes
-   * - case ``reference_fade`` at the end of bench run test=relock: the issue's fade and takeover,
+   * - case ``reference_fade`` at the end of bench run test=relock: the reported fade and takeover,
        the stream judged against the transmitted bits (no jump of the count, inversion allowed)
      - ``BENCH FAIL 1708.684 us: reference_fade: decision 3189 (1683.934 us) follows transmitted bit
        881, a jump of 1 symbols from the offset held since decision 2409``
@@ -180,9 +180,9 @@ What is open and what was not checked
 -------------------------------------
 
 - The new bench cases ``reference_fade`` and ``search_fade`` were tuned to the RTL before the fixes
-  (delays 38 samples longer than the issue's, seeds chosen by scanning runs), and the bench does not
+  (delays 38 samples longer than the reported ones, seeds chosen by scanning runs), and the bench does not
   check that the fault scenario is reached once the fixes change the loop's timing. ``search_fade``
-  failed before the fix on one bit error only. The issue's input (b) and its N = 8 runs are not in the
+  failed before the fix on one bit error only. The reported stall at N = 8 (subcarriers 2 and 3) and the N = 8 takeover runs are not in the
   bench.
 - The timing limit bounds the acquisition windup but does not remove it, and the carrier frequency
   integrator keeps its full range with only the hold on limited samples, because the specification
