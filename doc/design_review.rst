@@ -35,7 +35,7 @@ covers the finding. A finding stays open until that test exists and passes.
      - Front end k takes its decimation phase from a shared count modulo 25, offset by k.
      - Carrier loop latency script in operation, and the assertion that no two front ends deliver
        in one cycle
-     - closed: the assertion holds in every bench run, and the loop latency script measures 10 cycles for every first interpolant
+     - closed: the assertion holds in every bench run, and the loop latency script measures every NCO update, second interpolants included, within 11 cycles without contention (run beside flow-9)
    * - R3
      - rx_reset and the reset synchronizer flops sit in the scan chains, and a shifted pattern
        resets a domain and clears the chains.

@@ -302,3 +302,14 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
        trunks pass
      - 85,141 placed cells in the legalizer's count at global routing
      - ``r16_reception_fixes_and_release_1_2.rst``
+   * - flow-9
+     - d3c582a (``make signoff`` from a clean clone, locked limits beside it; fast-forwarded to
+       7bf3c9a, pending rows only, before the sign-off step)
+     - filled GDS, views, sign-off command (27 groups ended, drc not ended at the stop)
+     - +0.175 / +0.175 (sign-off)
+     - 0.00
+     - -0.4115 slow, -0.19335 fast on 3 endpoints into core_div4 (func, bist); shift +0.051 fast
+     - 0 at global route
+     - not ended; routing, parasitics, lvs pass; own checks beside it pass (IR, EM and views not run)
+     - 58.99%
+     - ``r16_reception_fixes_and_release_1_2.rst``

@@ -174,7 +174,97 @@ Closing run flow-9
 ------------------
 
 Flow-9 is ``make signoff`` from a fresh clone of d3c582a in a folder with the locked limits beside
-it, 8 threads. Its results follow here once it ends.
+it, 8 threads. Before its sign-off step started, the clone was fast-forwarded to 7bf3c9a, which only
+drops the routing and parasitics rows from ``signoff/pending`` (trial-10 had passed both, and the
+sign-off command fails an item whose pending row no longer fails). No flow, RTL, constraint or test
+file differs between the two commits. The flow took about 4 hours to the filled GDS and the views,
+beside trial-10's ECO and a CI run. Its sign-off command started at about 14:03 and had not ended
+when this record was written, 88 minutes later.
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, equiv, antenna, parasitics, electrical, corners
+   FAIL  slack        51 of 57 items passed, 392 s
+   PASS  bench, coverage, exceptions, constrained, clocks, sdc, crossings, grid, routing, power, ir,
+         macros, lvs, gatesim, rtl, mutants
+   (drc still running, no verdict line yet)
+
+Everything passes except hold into the divided clock's output registers:
+
+.. code-block:: text
+
+   fail hold/func/slow_1p08V_125C: -0.4115 ns (at least 0), u_core.u_agc.gain[2]_reg/Q to u_core.u_output_if.gain[2]_reg/D; 3 of 18951 endpoints miss, by 0.7243 ns in all
+   fail hold/func/typ_1p20V_25C: -0.28177 ns (at least 0), ...
+   fail hold/func/fast_1p32V_m40C: -0.19335 ns (at least 0), ...
+
+The same in bist. The path runs from an AGC gain register on core_clk into an output register on
+core_div4, whose clock arrives 2.9 ns later through the divider. The tree stage had met its hold
+with three delay cells (``cts, divided clock: added 49 delay cells, 0 endpoints still miss``), and
+the ECO's divided-clock repair found nothing more at its start (``eco, divided clock: added 0 delay
+cells``). The ECO then buffered 239 slow or weak drivers for setup (``slow drivers on paths under
+0.15 ns: 124, resized 90 buffered 34``, ``weak drivers ...: 251, resized 46 buffered 205``), among
+them the gain register outputs (``eco_drive_82``), which took about 0.5 ns off these paths. Every
+later hold repair leaves core_div4 out, because a two-corner session mixes its latency, so the miss
+stayed. A session on the final database with the flow's own loading reads the path at -0.58 ns at
+the slow corner, so the flow could have seen it. The fix, a divided-clock hold repair after the
+driver repairs of the ECO and in each routed session, is not in the flow yet, and the miss stands in
+``signoff/pending``.
+
+The project's own scripts ran beside the sign-off command on flow-9's files, from a second clone of
+7bf3c9a, because flow-9's own ``make own-checks`` starts only after the command:
+
+.. list-table:: Own checks on flow-9's files
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, BIST (kit and faulty model)
+     - pass: chains of 2,294 and 3 x 2,295 flops, 9,180 cycles; done 18,447.7 ns after bist_en, fail 0
+       and 1
+   * - four-state, pinout, TopMetal2 spacing, routing layers (84,051 nets)
+     - pass
+   * - utilization, clock trunks
+     - 58.99%; 78 segments on 8 nets at 2.00 times minimum width, 1 pad pin access segment
+   * - clock slew at typical
+     - pass: register 0.129 ns, SRAM 0.040, clock gate input 0.047, mux input 0.064, divider buffer
+       input 0.066, out_clk pad input 0.053, buffer input 0.230 (figure 0.300)
+   * - loop latency
+     - ``FIGURE loop_latency_cycles 11``, ``pass loop_latency: every NCO update within 11 cycles of
+       its decimated sample, limit 12``
+   * - stricter antenna deck
+     - ``FIGURE antenna_gates_over_200 0``, pass (43.1 minutes on 4 threads)
+   * - spare reach (floorplan check on the final database)
+     - 98 groups, farthest row point 219.4 um
+   * - static IR, supply EM, view check
+     - not run: they read the sign-off command's report, which had not been written
+
+The flow's own timing after each ECO session, against flow-8:
+
+.. list-table:: Flow-9 against flow-8
+   :header-rows: 1
+
+   * -
+     - flow-8
+     - flow-9
+   * - Setup, slow corner, sign-off
+     - +0.154 ns
+     - +0.175 ns (combiner ``release_tag[4]`` into ``sum[16]``)
+   * - Hold, sign-off
+     - +0.053 ns fast
+     - -0.4115 ns slow, -0.19335 ns fast (3 endpoints into core_div4); shift +0.051 ns fast
+   * - Routing, parasitics
+     - 2 shorts; 1 net in two pieces
+     - pass; pass
+   * - Stricter antenna deck
+     - 1 gate at 201.1
+     - none over 200 (27 guard diodes in the ECO, 1 in the first routed pass)
+   * - Clock-tree pin slew (own check)
+     - stopped on one net
+     - pass
+   * - Utilization
+     - 58.75%
+     - 58.99%
+
 
 What is open and what was not checked
 -------------------------------------
