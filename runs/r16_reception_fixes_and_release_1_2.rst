@@ -269,6 +269,11 @@ The flow's own timing after each ECO session, against flow-8:
 What is open and what was not checked
 -------------------------------------
 
+- Flow-9 does not sign off: hold misses on 3 endpoints into core_div4 (``signoff/pending``), and its
+  drc group, its verdict line, ``runs/signoff.csv``, its own ``make own-checks`` and its view check
+  had not ended when this record was written. Static IR and supply EM were not run on flow-9's
+  files. Release 1.2 is not made.
+
 - The new bench cases ``reference_fade`` and ``search_fade`` were tuned to the RTL before the fixes
   (delays 38 samples longer than the reported ones, seeds chosen by scanning runs), and the bench does not
   check that the fault scenario is reached once the fixes change the loop's timing. ``search_fade``

@@ -23,8 +23,8 @@ clone of commit d3c582a with the locked limits beside it, builds the full-size c
 scan, clock trees, routing, the ECO sessions, fill and a GDS with pad ring and seal ring, then runs
 the whole sign-off command. It does not sign off: its sign-off command had not ended at the stop: 27 groups had ended, slack failing and the other 26 passing, with drc still running. Three core_clk-to-core_div4 hold
 paths into the output registers miss by up to 0.41 ns, because the ECO's setup repair sped them up
-after their hold was repaired (section Closing runs). Every other item of the sign-off command
-passes, and so do the project's own checks that ran on flow-9's files. Release 1.2 is therefore not
+after their hold was repaired (section Closing runs). Every other group that had ended passes, and
+so do the project's own checks that ran on flow-9's files. Release 1.2 is therefore not
 made. Commits after d3c582a change only `signoff/pending`, run records and documents.
 
 RTL freeze: die 3,428.64 x 1,814.40 um, core 2,688.48 x 1,073.52 um at (370.08, 370.44) um in the
