@@ -21,7 +21,8 @@ routing faults and its antenna gate (records `r15_release_1_2_hardening.rst` and
 `r16_reception_fixes_and_release_1_2.rst`). Their closing run flow-9, `make signoff` from a fresh
 clone of commit d3c582a with the locked limits beside it, builds the full-size chip from RTL through
 scan, clock trees, routing, the ECO sessions, fill and a GDS with pad ring and seal ring, then runs
-the whole sign-off command. It does not sign off: its sign-off command had not ended at the stop: 27 groups had ended, slack failing and the other 26 passing, with drc still running. Three core_clk-to-core_div4 hold
+the whole sign-off command. It does not sign off. Its sign-off command had not ended at the stop (27 groups had ended, slack
+failing and the other 26 passing, with drc still running). Three core_clk-to-core_div4 hold
 paths into the output registers miss by up to 0.41 ns, because the ECO's setup repair sped them up
 after their hold was repaired (section Closing runs). Every other group that had ended passes, and
 so do the project's own checks that ran on flow-9's files. Release 1.2 is therefore not
