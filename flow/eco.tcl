@@ -64,6 +64,9 @@ foreach port [get_ports {gain[*] soft[*] soft_valid rx_lock}] {
   puts "added $added delay cells ahead of [$pad getName]"
 }
 
+# Repair divided-clock hold again, since the driver repairs above speed paths into core_div4
+repair_divided_hold $divided_hold_margin_ns "eco, after the driver repairs"
+
 # Place the new and resized cells and route the changed nets
 route_eco_edits $before $folder
 

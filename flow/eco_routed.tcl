@@ -41,6 +41,7 @@ delay_split_data $before eco_routed
 repair_timing -setup -setup_margin $eco_setup_margin_ns -skip_pin_swap -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin_ns -verbose
+repair_divided_hold $divided_hold_margin_ns eco_routed
 if {[cell_places] eq $before} {
   global_route -end_incremental
   puts "nothing to repair on the routed wires, the database stays as it is"

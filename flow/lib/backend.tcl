@@ -107,6 +107,7 @@ proc read_built_sdc {mode} {
 # fast corner too, which asks for several nanoseconds of hold that no single-corner analysis sees. Their hold is
 # repaired by the ECO stage, one corner per session.
 proc skip_generated_clock_hold {} {
+  set ::generated_clock_hold_skipped 1
   set_false_path -hold -to [get_clocks core_div4]
   set_false_path -hold -to [get_ports {gain[*] soft[*] soft_valid rx_lock}]
 }
@@ -133,7 +134,11 @@ proc repair_endpoint_hold {margin label search} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
+      # A later session of the same stage counts from 0 again, so skip names already taken
       set name [lindex [split $label ,] 0]_hold_[incr ::endpoint_hold_cells]
+      while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        set name [lindex [split $label ,] 0]_hold_[incr ::endpoint_hold_cells]
+      }
       add_buffer $::forwarded_delay_cell $name [$iterm getNet] [list $iterm] [microns $x] [microns $y]
       incr added
       incr changed
@@ -172,9 +177,19 @@ proc delay_split_data {before label} {
 
 # Repair hold into the divided-clock registers
 # With both corners loaded, the slow corner's figures for core_div4 are exact, and the fast corner needs less,
-# because the divided clock's extra latency and the delay cells both shrink there.
+# because the divided clock's extra latency and the delay cells both shrink there. The other hold repairs leave
+# core_div4 out (skip_generated_clock_hold), so this one lifts that exception for its own search and sets it again.
+# It runs after every edit that can speed a path into core_div4: a driver buffered for setup took 0.5 ns off the
+# AGC gain paths into the output interface in one run, after the first divided-clock repair had met them.
 proc repair_divided_hold {margin label} {
+  set skipped [expr {[info exists ::generated_clock_hold_skipped] && $::generated_clock_hold_skipped}]
+  if {$skipped} {
+    unset_path_exceptions -hold -to [get_clocks core_div4]
+  }
   repair_endpoint_hold $margin "$label, divided clock" [list -corner slow -to [get_clocks core_div4]]
+  if {$skipped} {
+    set_false_path -hold -to [get_clocks core_div4]
+  }
 }
 
 # Extract the routed wires into the stage's SPEF and time with them at both corners
