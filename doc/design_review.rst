@@ -35,7 +35,7 @@ covers the finding. A finding stays open until that test exists and passes.
      - Front end k takes its decimation phase from a shared count modulo 25, offset by k.
      - Carrier loop latency script in operation, and the assertion that no two front ends deliver
        in one cycle
-     - closed: the assertion holds in every bench run, and the loop latency script measures every NCO update, second interpolants included, within 11 cycles without contention (run beside flow-9)
+     - closed: the assertion holds in every bench run, and the loop latency script measures every NCO update, second interpolants included, within 11 cycles without contention (runs beside flow-9 and flow-10)
    * - R3
      - rx_reset and the reset synchronizer flops sit in the scan chains, and a shifted pattern
        resets a domain and clears the chains.
@@ -44,7 +44,7 @@ covers the finding. A finding stays open until that test exists and passes.
        rst_n is held high during shift.
      - Scan shift simulation on the final netlist with all ones and all zeros through the four
        chains
-     - closed: scan shift passes through all four chains on the final netlists of runs signoff-full2 to signoff-full4 and flow-5 to flow-8 (2,290 and 3 x 2,291 flops there), and the shift constraints hold rst_n at 1 as the scan procedure does (Ibisbill-SIMRX specification, section Reset constraints)
+     - closed: scan shift passes through all four chains on the final netlists of runs signoff-full2 to signoff-full4 and flow-5 to flow-8 (2,290 and 3 x 2,291 flops there), and on flow-9 and flow-10 (2,294 and 3 x 2,295 flops), and the shift constraints hold rst_n at 1 as the scan procedure does (Ibisbill-SIMRX specification, section Reset constraints)
    * - R4
      - The unit estimates reach 36,500 cells, and a front-end band of 300 um would sit near 80%
        density after the tree and repair.
@@ -97,7 +97,7 @@ covers the finding. A finding stays open until that test exists and passes.
      - About 0.7 ns of hold repair ahead of each forwarded data pad, and the ring tree latency plus
        0.1 ns on the ring inputs, from spare setup.
      - Sign-off timing at the slow and fast corners in func and bist
-     - closed: hold and output hold are met at both corners in func and bist in runs signoff-full2 to signoff-full4, signoff-full6 (flow-5, hold +0.047 ns at fast) and signoff-full7 (flow-6, +0.052 ns at fast) the sign-off command of flow-7 (the same) and that of flow-8 (+0.053 ns at fast), with three delay cells ahead of each forwarded data pad
+     - closed: hold and output hold are met at both corners in func and bist in runs signoff-full2 to signoff-full4, signoff-full6 (flow-5, hold +0.047 ns at fast) and signoff-full7 (flow-6, +0.052 ns at fast), the sign-off command of flow-7 (the same), that of flow-8 (+0.053 ns at fast) and that of flow-10 (+0.051 ns at fast), with three delay cells ahead of each forwarded data pad
    * - R10
      - SRAM input hold of 0.83 to 0.92 ns exceeds a neighbour's clock-to-output by about 0.6 ns on
        over 300 pins per side, which would need hundreds of hold cells at the pin edges.
@@ -113,7 +113,7 @@ covers the finding. A finding stays open until that test exists and passes.
        as held data when the synchronized done rises.
      - BIST simulation on the final netlist with a faulty SRAM model that fails in the last word
        read
-     - closed: on the final netlists of runs signoff-full2 to signoff-full4 and flow-5 to flow-8, BIST passes with the kit's model (fail 0) and the faulty model reports fail 1 when done is first seen
+     - closed: on the final netlists of runs signoff-full2 to signoff-full4, flow-5 to flow-8 and flow-10, BIST passes with the kit's model (fail 0) and the faulty model reports fail 1 when done is first seen
    * - C1
      - Two subcarriers whose Costas loops lock 180 degrees apart cancel in the sum.
      - high
@@ -129,7 +129,7 @@ covers the finding. A finding stays open until that test exists and passes.
      - EM and IR are checked for both workloads, each at 1.25 times its own power (1.6% and 48% of
        the DC limit at its own power).
      - Project supply scripts for IR and EM on the functional and the BIST workload
-     - closed: on the database of run flow-8 BIST draws 96.2 mW against 73.2 mW functional, and at 1.25 times that peak IR drop is at most 0.804% and supply EM at most 84.3% of the derated limit for both workloads (flow-6 and flow-7: 0.790% and 81.3%, flow-3: 0.841% and 88.8%)
+     - closed: on the database of run flow-10 BIST draws 96.22 mW against 73.28 mW functional, and at 1.25 times that peak IR drop is at most 0.841% and supply EM at most 86.5% of the derated limit for both workloads (flow-8: 0.804% and 84.3%, flow-6 and flow-7: 0.790% and 81.3%, flow-3: 0.841% and 88.8%)
    * - C3
      - A shared two-entry queue for second interpolants overflows when three subcarriers need one
        at the same time, and an interpolant is lost.

@@ -401,11 +401,11 @@ project's own constraints, in the ``constraints`` folder.
 Sign-off status
 ---------------
 
-Release 1.1 (commit d77dcb1) is signed off. The current RTL and flow, which fix three reception
-faults, bring every NCO update within 12 cycles and add antenna diodes, spare cells and a rebuilt
-clock tree, are not signed off yet. Their open items are listed in ``signoff/pending`` and in the
-README. The views are written from the last routed database, and
-the figures that the sign-off runs give can change with each run.
+Release 1.2 (commit 2b6ef7a) is signed off: the sign-off command passes on its closing run and its
+release run, and every own check passes (README, section Release 1.2). It replaces release 1.1
+(commit d77dcb1), and carries the fixes of three reception faults, every NCO update within 12
+cycles, antenna diodes, spare cells and a rebuilt clock tree. The views are written from the last
+routed database, and the figures that the sign-off runs give can change with each run.
 
 Spare cells
 -----------

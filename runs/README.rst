@@ -313,3 +313,24 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - not ended; routing, parasitics, lvs pass; own checks beside it pass (IR, EM and views not run)
      - 58.99%
      - ``r16_reception_fixes_and_release_1_2.rst``
+   * - flow-10
+     - db27341 (``make signoff`` from a clean clone, without the locked limits beside it)
+     - filled GDS, views, whole sign-off, own checks, view check
+     - +0.159 / +0.159 (sign-off)
+     - 0.00
+     - +0.051 fast in func, bist and shift; +0.289 slow on the AGC gain paths into core_div4
+     - 0 at global route
+     - 0 counted (811 Pad.fR inside pad cells not counted); SIGNOFF PASS (28 passed, lock not
+       applicable: no locked limits beside the clone); own checks and view check pass
+     - 68,080 counted by sign-off, 59.00%
+     - ``r17_closing_run_flow10.rst``
+   * - release-10
+     - 2b6ef7a's configuration on flow-10's files (``signoff run --release``)
+     - release run of the sign-off command
+     - +0.159 / +0.159 (sign-off)
+     - 0.00
+     - +0.051 fast
+     - as flow-10
+     - 0 counted; SIGNOFF PASS (30 passed, lock and record included); release 1.2
+     - as flow-10
+     - ``r17_closing_run_flow10.rst``

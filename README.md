@@ -8,25 +8,26 @@ the subcarriers in SRAM and combines them, weighted by SNR, into one 4-bit soft-
 140 MHz core clock as one flat level, `simrx` (top module `simrx_top`, core `simrx_core`), with five
 subcarriers, six SRAMs and a pad ring in the previous part's pinout.
 
-![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-9)](runs/simrx_plan.png)
+![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-10)](runs/simrx_plan.png)
 
-Release 1.1, commit d77dcb1, is the signed-off release: its closing run flow-7 gives `SIGNOFF PASS
-simrx: 29 passed` and every own check passes (section Release 1.1). Since then three reception
-faults of the RTL have been fixed (a timing-loop windup that slipped symbols, a rejected search that
-took a clean subcarrier's alignment while the reference faded, and SC_STATUS of absent subcarriers
-read through the core), every NCO update has been brought within the 12-cycle carrier loop target,
-and the flow has gained antenna diodes at the SRAM inputs, spare cell groups, a clock tree built to
-a slew figure at every tree pin, repair passes on the ECO's routed wires, and the fixes of flow-8's
-routing faults and its antenna gate (records `r15_release_1_2_hardening.rst` and
-`r16_reception_fixes_and_release_1_2.rst`). Their closing run flow-9, `make signoff` from a fresh
-clone of commit d3c582a with the locked limits beside it, builds the full-size chip from RTL through
-scan, clock trees, routing, the ECO sessions, fill and a GDS with pad ring and seal ring, then runs
-the whole sign-off command. It does not sign off. Its sign-off command had not ended at the stop (27 groups had ended, slack
-failing and the other 26 passing, with drc still running). Three core_clk-to-core_div4 hold
-paths into the output registers miss by up to 0.41 ns, because the ECO's setup repair sped them up
-after their hold was repaired (section Closing runs). Every other group that had ended passes, and
-so do the project's own checks that ran on flow-9's files. Release 1.2 is therefore not
-made. Commits after d3c582a change only `signoff/pending`, run records and documents.
+Release 1.2, commit 2b6ef7a, is the signed-off release. Its closing run flow-10, `make signoff`
+from a fresh clone of commit db27341, builds the full-size chip from RTL through scan, clock trees,
+routing, the ECO sessions, fill and a GDS with pad ring and seal ring, then runs the whole sign-off
+command, which gives `SIGNOFF PASS simrx: 28 passed; not applicable: lock, frozen, rebuilt, levels,
+faults, record` (no locked limits lay beside that clone). Every own check passes on flow-10's files
+(section Closing runs), and release run release-10, with the locked limits beside its clone, gives
+`SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Release
+1.2).
+
+Since release 1.1 (commit d77dcb1, run flow-7), three reception faults of the RTL have been fixed (a
+timing-loop windup that slipped symbols, a rejected search that took a clean subcarrier's alignment
+while the reference faded, and SC_STATUS of absent subcarriers read through the core), every NCO
+update has been brought within the 12-cycle carrier loop target, and the flow has gained antenna
+diodes at the SRAM inputs, spare cell groups, a clock tree built to a slew figure at every tree pin,
+repair passes on the ECO's routed wires, the fixes of flow-8's routing faults and its antenna gate,
+and a divided-clock hold repair after the ECO's driver repairs, which closes flow-9's hold miss
+(records `r15_release_1_2_hardening.rst`, `r16_reception_fixes_and_release_1_2.rst` and
+`r17_closing_run_flow10.rst`).
 
 RTL freeze: die 3,428.64 x 1,814.40 um, core 2,688.48 x 1,073.52 um at (370.08, 370.44) um in the
 die, from the first synthesis's area at 52% starting utilization (Ibisbill-SIMRX specification,
@@ -41,78 +42,72 @@ subcarriers itself, and a strobe that follows a midpoint is issued behind it.
 
 ## Targets and results
 
-Every figure below is from run flow-9, `make signoff` from a fresh clone of commit d3c582a, and its
-sign-off command (record `r16_reception_fixes_and_release_1_2.rst`), unless the row names another
-run. The own checks marked "beside flow-9" are the project's scripts run on flow-9's final database,
-GDS, netlist, parasitics and currents from a second clone of the same commit while flow-9's sign-off
-command ran, because flow-9's own `make own-checks` had not ended when this was written. The figures
-of flow-8 are in record `r15_release_1_2_hardening.rst`, and those of release 1.1 in record
+Every figure below is from run flow-10, `make signoff` from a fresh clone of commit db27341, and its
+sign-off command (record `r17_closing_run_flow10.rst`), unless the row names another run. The own
+checks marked "beside flow-10" are the project's scripts run on flow-10's final database, GDS,
+netlist, parasitics and currents from a second clone of the same commit while flow-10's sign-off
+command ran; flow-10's own `make own-checks` and `make check-views` ran after it. The figures of
+flow-9 are in record `r16_reception_fixes_and_release_1_2.rst`, and those of release 1.1 in record
 `r14_final_run_and_antenna_trials.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 (CI on d3c582a; flow-9's bench group passes) | flow-9 |
-| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL, with the fade-and-takeover and search-against-a-fading-reference cases judged against the transmitted bits and the ring run reading all 128 addresses; 24 of 24 on the netlists | flow-9 |
-| Line and branch coverage | 90% each | 98.5% lines, 97.3% branches (CI on d3c582a; flow-9's coverage group passes) | flow-9 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 (CI on d3c582a; flow-9's mutants group passes) | flow-9 |
-| Setup, slow corner, every mode | no negative slack | +0.175 ns, a register path (combiner `release_tag[4]` into `sum[16]`) | flow-9 |
-| Recovery and removal | no negative slack | recovery +0.595 ns, removal +0.331 ns (worst paths in the sign-off command's reports) | flow-9 |
-| Hold, every corner, every mode | no negative slack | **fails**: -0.4115 ns at slow, -0.28177 ns at typical, -0.19335 ns at fast in func and bist, 3 of 18,951 endpoints (AGC gain registers into the core_div4 output registers, pending); shift passes (+0.051 ns at fast) | flow-9 |
-| Slew and capacitance | Liberty limits | pass in every mode and corner; the 19 pad pins that face the board are judged by their delay tables' range | flow-9 |
-| Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | pass (flow-9's clocks group, 33 of 33 items); its figures were not read before the stop | flow-9 |
-| Slew at every clock tree pin at typical, every mode (specification, section Tree pin slew) | 150 ps at register and SRAM clock pins, clock gate and mux inputs, the divided clock's source buffer and the out_clk pad input; 300 ps at buffer inputs | pass: register 0.129 ns, SRAM 0.040, clock gate input 0.047, mux input 0.064, divider buffer input 0.066, out_clk pad input 0.053, buffer input 0.230 | own checks beside flow-9 |
-| Parasitics of every loaded net | extracted and connected | pass at every corner | flow-9 |
-| Routing rules | no violation | pass: no short, violation or open | flow-9 |
-| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | pass: no gate over 200 (flow-8 had 1 at 201.1, release 1.1 7 up to 257.5) | own checks beside flow-9 |
-| Carrier loop latency without contention, every NCO update | at most 12 core cycles | 11 cycles, second interpolants included (13 of them in test=ppm); a strobe waits up to 3 cycles more behind another front end's sample | own checks beside flow-9 |
-| Static IR drop at 1.25 times peak, both workloads | 2% per rail | not run on flow-9, because the script reads the sign-off command's report, which had not been written; the sign-off command's own IR group passes | flow-9 |
-| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | not run on flow-9 (it reads the IR check's files) | none |
-| Clock root and first-level trunks | twice minimum width | pass: 78 segments on 8 nets at 2.00 times minimum width or more, pin-access tapers widened except the one at the core_clk pad's pin | own checks beside flow-9 |
-| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 84,051 signal and clock nets (the bond pad terminals on TopMetal2 set aside as pad pins) | own checks beside flow-9 |
-| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 2,294 and 3 x 2,295 flops, 9,180 cycles | own checks beside flow-9 on flow-9's netlist |
-| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks beside flow-9 |
-| Pinout against the previous part | equal | all 63 pads in order and cell | own checks beside flow-9 |
-| Utilization | 52% start, at most 62% | 58.99% | own checks beside flow-9 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | own checks beside flow-9 |
-| Spare cells within reach of every row | 220 um Manhattan (specification, section Spare cells) | 98 groups; farthest row point 219.4 um away in the final database | floorplan check (`scripts/check_floorplan.tcl`) on flow-9's final database |
-| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-9 |
-| DRC with density, LVS | clean | DRC had not ended at the stop; LVS clean | flow-9 |
-| Power, functional workload (slow corner) | input to IR and EM | the power group passes; its figure was not read before the stop | flow-9 |
-| Hand-off views read back | every pin and port agrees, every port constrained | not run on flow-9 (its `make check-views` comes after the own checks); passed on flow-8 | flow-8 |
-| Cell count | about 32,000 (sign-off bar 96,000) | the size group passes; its count was not read before the stop | flow-9 |
+| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 (flow-10's bench group passes) | flow-10 |
+| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL (bench 17 of 17 items), with the fade-and-takeover and search-against-a-fading-reference cases judged against the transmitted bits and the ring run reading all 128 addresses; 24 of 24 on the netlists | flow-10 |
+| Line and branch coverage | 90% each | 98.5% lines, 97.3% branches | flow-10 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 (survivors 6, 12, 29 and 99, 100, 105, 109) | flow-10 |
+| Setup, slow corner, every mode | no negative slack | +0.159 ns, a register path (`u_reg_ring.u_core_side.config_loaded` into the loop engine's `stage_early`) | flow-10 |
+| Recovery and removal | no negative slack | recovery +0.589 ns, removal +0.330 ns (fast) | flow-10 |
+| Hold, every corner, every mode | no negative slack | +0.051 ns at fast in func, bist and shift (a scan link into the loop engine's state row); the AGC gain paths into the core_div4 output registers, which failed flow-9, read +0.289 ns at slow | flow-10 |
+| Slew and capacitance | Liberty limits | pass in every mode and corner (electrical 28 of 28 items); the 19 pad pins that face the board are judged by their delay tables' range | flow-10 |
+| Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | pass (clocks group, 33 of 33 items): clock-pin slew 129.6 ps at typical; port skew at most 0.137 ns in func and bist (ring_clk, limit 1.5 ns; core_clk 0.123 ns, limit 0.5 ns) and 0.734 ns in shift (limit 1.2 ns) | flow-10 |
+| Slew at every clock tree pin at typical, every mode (specification, section Tree pin slew) | 150 ps at register and SRAM clock pins, clock gate and mux inputs, the divided clock's source buffer and the out_clk pad input; 300 ps at buffer inputs | pass: register 0.130 ns, SRAM 0.040, clock gate input 0.047, mux input 0.063, divider buffer input 0.066, out_clk pad input 0.053, buffer input 0.233 | own checks beside flow-10 |
+| Parasitics of every loaded net | extracted and connected | pass at every corner | flow-10 |
+| Routing rules | no violation | pass: no short, violation or open | flow-10 |
+| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | pass: no gate over 200 (release 1.1 had 7, up to 257.5) | own checks beside flow-10 |
+| Carrier loop latency without contention, every NCO update | at most 12 core cycles | 11 cycles, second interpolants included; a strobe waits up to 3 cycles more behind another front end's sample | own checks beside flow-10 |
+| Static IR drop at 1.25 times peak, both workloads | 2% per rail | pass: functional 0.778%, BIST VDD 0.831% and VSS 0.841% (power 73.28 mW functional, 96.22 mW BIST, at 1.25 times peak) | flow-10 |
+| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | pass: worst segment at 86.5% of that derated limit, about 52% of the DC limit (functional VSS; functional VDD 61.7%, BIST VDD 40.1% and VSS 35.9% of the derated limit) | flow-10 |
+| Clock root and first-level trunks | twice minimum width | pass: 72 segments on 8 nets at 2.00 times minimum width or more, pin-access tapers widened except the one at the core_clk pad's pin | own checks beside flow-10 |
+| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 84,069 signal and clock nets (the bond pad terminals on TopMetal2 set aside as pad pins) | own checks beside flow-10 |
+| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 2,294 and 3 x 2,295 flops, 9,180 cycles | own checks beside flow-10 on flow-10's netlist |
+| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks beside flow-10 |
+| Pinout against the previous part | equal | all 63 pads in order and cell | own checks beside flow-10 |
+| Utilization | 52% start, at most 62% | 59.00% | own checks beside flow-10 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | own checks beside flow-10 |
+| Spare cells within reach of every row | 220 um Manhattan (specification, section Spare cells) | 98 groups; farthest row point 219.4 um away in the final database | spare item of the floorplan check (`scripts/check_floorplan.tcl`) on flow-10's final database |
+| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-10 |
+| DRC with density, LVS | clean | DRC clean (3 of 3 items, 863 KLayout rules with density; 811 Pad.fR markers inside the kit's pad cells not counted); LVS clean (24 of 24 items) | flow-10 |
+| Power, functional workload (slow corner) | input to IR and EM | 77.25 mW on the run test=workload (clock tree 22.4 mW, leakage 0.09 mW) | flow-10 |
+| Hand-off views read back | every pin and port agrees, every port constrained | pass: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func | flow-10 |
+| Cell count | about 32,000 (sign-off bar 96,000) | 68,080 cells, buffers and ties aside (73,169 from synthesis, 86,292 placed) | flow-10 |
 
 ## Closing runs
 
-Flow-9 is `make signoff` from a fresh clone of d3c582a in a folder with the locked limits beside it
-(8 threads). Before its sign-off step the clone was fast-forwarded to 7bf3c9a, which only drops two
-`signoff/pending` rows that trial-10 had shown to pass, so no flow, RTL, constraint or test file
-changed during the run (record `r16_reception_fixes_and_release_1_2.rst`).
+Flow-10 is `make signoff` from a fresh clone of db27341 (8 threads). Its folder had no copy of the
+locked limits beside it, so its sign-off command could not compare `signoff/simrx.limits.toml`
+with them and gives lock as not applicable; release run release-10, with the locked limits beside
+its clone, compared them on the same files (section Release 1.2). Flow-10 took 3 hours 18 minutes
+from synthesis to the filled GDS, 3 minutes for the views, 96 minutes for the sign-off command and
+30 minutes for its own checks and view check after it (record `r17_closing_run_flow10.rst`).
 
 | Run | Verdict |
 |---|---|
-| The sign-off command inside flow-9 (`-j 8 --record`) | Not ended at the stop: 27 groups had ended, slack failing and the other 26 passing, with drc still running; no verdict line was written before the stop, and `runs/signoff.csv` is still flow-8's |
-| Own checks beside flow-9, on its files | scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, loop latency and the stricter antenna deck pass; static IR and supply EM were not run |
-| Own checks and the view check inside flow-9 | not ended when this was written |
+| The sign-off command inside flow-10 (`-j 8 --record`) | `SIGNOFF PASS simrx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` |
+| Own checks beside flow-10, on its files | scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, loop latency and the stricter antenna deck pass; static IR and supply EM need the command's report and ran inside flow-10 |
+| Own checks and the view check inside flow-10 (`make own-checks`, `make check-views`, after the command) | `own checks failed: none` (the scripts above again, with static IR and supply EM), and `pass views: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func`; `make signoff` exited 0 |
 
-What flow-9 misses, the one row of `signoff/pending`:
-
-- `simrx:slack`: hold from the AGC gain registers (core_clk) into the output registers on core_div4
-  misses by 0.4115 ns at slow, 0.28177 ns at typical and 0.19335 ns at fast, on 3 endpoints in func
-  and bist. The tree stage had met this hold with delay cells. The ECO then buffered the gain
-  registers' outputs among 239 slow or weak drivers for setup, which took about 0.5 ns off these
-  paths, and every later hold repair leaves core_div4 out because a two-corner session mixes its
-  latency. The fix, a divided-clock hold repair after the driver repairs of the ECO and in each
-  routed session, is not in the flow yet.
-
-Flow-8's four misses (two Metal2 shorts at the core_clk pad, a balance net extracted in two pieces,
-the clock-slew check stopping on that net, and one gate at 201.1 in the stricter antenna deck) pass
-in flow-9.
+Flow-9's one miss, hold from the AGC gain registers into the output registers on core_div4 (up to
+-0.4115 ns at slow), passes in flow-10 at +0.289 ns: the ECO repairs divided-clock hold again after
+its driver repairs (19 delay cells) and in each routed session, with the core_div4 hold exception
+lifted for that search alone. `signoff/pending` is absent.
 
 Weaknesses found and not failing:
 
 - The timing limit bounds the acquisition windup but does not remove it, and the carrier frequency
   integrator keeps its full range with only the hold on limited samples, because the specification
-  states no carrier-offset tolerance. The hold also fires on noise peaks at low SNR.
+  states no carrier-offset tolerance. The hold also fires on noise peaks at low SNR, and in case
+  relock the bench's mid-run weight window no longer holds a weight of subcarrier 0.
 - A subcarrier whose alignment is wrong and whose own decisions fail stays aligned until it unlocks
   or a later search accepts.
 - The bench cases of the two reception faults were tuned to the RTL before the fixes, and the bench
@@ -121,24 +116,44 @@ Weaknesses found and not failing:
 - The spare groups reach every row within 219.4 um in the final database, against the stated 220
   um, because legalization spreads a group by up to about 90 um.
 - Mutants that survive the all draw (6, 12 and 29) change no output in any traced run, and 12 is
-  logically equivalent. Control mutant 99, new with the combiner change, writes a first tag that is
-  read only after a later write, which argues it equivalent without a proof.
-- Setup and hold margins move by tens of picoseconds with thread count and edit order, and the
-  ECO's setup repairs can undo hold that only a one-corner analysis judges (the miss above).
+  logically equivalent. Control mutant 99 writes a first tag that is read only after a later write,
+  which argues it equivalent without a proof. Control mutants 100, 105 and 109 survive as before.
+- Setup and hold margins move by tens of picoseconds with thread count and edit order. The flow
+  judges hold into core_div4 at the slow corner only, with both corners loaded, and the sign-off
+  command's fast-corner figure for those paths is not read back into the flow.
 - Buffer inputs inside the clock tree are held to 300 ps at typical, not the 150 ps of the other
   tree pins, because the routed repairs split slow leaves behind buffers whose input wires are
   judged only once routed.
+- The floorplan check's utilization and scan items judge the placement database; on the final
+  database they fail (59.0% against the 52% start, and the scan_in ports drive delay cells, not scan
+  flops), so only its spare item is read there.
 - DRC notes the recommended rule Pad.fR inside the kit's pad cells, not counted.
 - The timing models in the views cover functional mode only.
 
 ## Release 1.2
 
-Release 1.2 is not made. Its closing run flow-9 (commit d3c582a) does not sign off, so no release
-run was made on flow-9's files.
+Release 1.2 is commit 2b6ef7a, and it is the signed-off release. It differs from db27341, the
+commit of closing run flow-10, only in `runs/signoff.csv`, which holds flow-10's figures. It is
+supported by flow-10 (sections Targets and results, Closing runs) and by run release-10, the
+sign-off command's release run on flow-10's files from a second fresh clone of 2b6ef7a with the
+locked limits beside it, started when flow-10's sign-off command had ended and beside flow-10's own
+checks (43 minutes, record `r17_closing_run_flow10.rst`). Its record item compares the figures with
+the committed `runs/signoff.csv`. `make signoff` of a checkout of 2b6ef7a builds it again.
+
+| Run | Verdict |
+|---|---|
+| The sign-off command inside flow-10 (`-j 8 --record`) | `SIGNOFF PASS simrx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (no locked limits beside its clone) |
+| Own checks and the view check of flow-10 | all pass: scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, static IR, supply EM, loop latency, stricter antenna deck, views |
+| release-10, `signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-10's build/flow>` | `SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (lock and record pass) |
+
+Against release 1.1 it carries the three reception fixes, the loop latency within 11 cycles for
+every NCO update, no gate over 200 in the stricter antenna deck (release 1.1 had 7) and every clock
+tree pin within its slew figure (release 1.1 had 16 over). Commits after 2b6ef7a change only run
+records and documents.
 
 ## Release 1.1
 
-Release 1.1 is commit d77dcb1, and it is the signed-off release. It is supported by run flow-7,
+Release 1.1 is commit d77dcb1; it was the signed-off release until release 1.2. It is supported by run flow-7,
 `make signoff` from a fresh clone of d77dcb1 in a folder with the locked limits beside it (181
 minutes on 8 threads), and by run release-7, the sign-off command's release run on flow-7's files
 from a second fresh clone of d77dcb1 with the locked limits beside it. Its record item compares the
@@ -211,8 +226,8 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 | `make ci` | The test command (about 10 minutes here): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The bench under sign-off |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
-| `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 90 minutes to the GDS and the views, about 200 minutes in all here on 8 threads (run flow-8) |
-| `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, about 23 minutes) in the background beside them |
+| `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 3 hours 21 minutes to the GDS and the views, 5 hours 26 minutes in all here on 8 threads (run flow-10) |
+| `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, 23 to 43 minutes here) in the background beside them |
 | `make views`, `make check-views` | The hand-off views, and reading them back |
 | `make picture`, `make density-map` | The layout pictures in `runs/`, and a placement density map |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
