@@ -34,8 +34,8 @@ Closing run flow-10
 Flow-10 is ``make signoff`` from a fresh clone of db27341, 8 threads, with no other run beside the
 flow up to its sign-off step. The folder of the clone had no copy of the locked limits beside it, so
 the sign-off command found no locked limits to compare and gave its lock group as not applicable;
-the release run below, from a clone with the locked limits
-beside it, compared them on the same files. Up to detailed routing its inputs are those of
+the release run below, from a clone with the locked limits beside it, compared them on the same
+files. Up to detailed routing its inputs are those of
 flow-9. The flow took 3 hours 18 minutes from synthesis to the filled GDS (detailed routing 59
 minutes, the ECO sessions 85 minutes), the views 3 minutes more, and the sign-off command 96
 minutes.
@@ -49,8 +49,10 @@ The ECO's logs:
    weak drivers over 1.0 ns or over their capacitance limit: 251, resized 46 buffered 205 kept 0
    eco, after the driver repairs, divided clock: added 19 delay cells, 0 endpoints still miss:
    read 1307056 cumulative ratios, added 27 diodes at gates over 90% of 200
-   eco_routed, divided clock: added 0 delay cells, 0 endpoints still miss:      (both routed sessions)
+   eco_routed, divided clock: added 0 delay cells, 0 endpoints still miss:
    eco_shift, scan ports at fast: added 6 delay cells, 0 endpoints still miss:
+
+The eco_routed line is the same in both routed sessions; the second found nothing to repair.
 
 The flow's own timing after each session (``build/flow/eco/slack.txt``):
 
@@ -61,8 +63,13 @@ The flow's own timing after each session (``build/flow/eco/slack.txt``):
    eco          again, routed  slow  setup WNS    0.159 ns  TNS      0.000 ns
    eco          again, routed  fast  hold  WNS    0.051 ns  TNS      0.000 ns
    eco          shift, routed  fast  hold  WNS    0.008 ns  TNS      0.000 ns
+   eco          shift, extracted fast  hold  WNS    0.051 ns  TNS      0.000 ns
 
-The sign-off command inside flow-10 (``-j 8 --record``, 96 minutes, of which drc 5,743 s):
+The shift line before the shift session's repair reads +0.008 ns; its 6 delay cells took it to
++0.051 ns.
+
+The sign-off command inside flow-10 (``-j 8 --record``, 96 minutes, of which drc 5,743 s), its
+group lines summed up here and its verdict line as written:
 
 .. code-block:: text
 
