@@ -57,7 +57,7 @@ flow-9 are in record `r16_reception_fixes_and_release_1_2.rst`, and those of rel
 | Line and branch coverage | 90% each | 98.5% lines, 97.3% branches | flow-10 |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 (survivors 6, 12, 29 and 99, 100, 105, 109) | flow-10 |
 | Setup, slow corner, every mode | no negative slack | +0.159 ns, a register path (`u_reg_ring.u_core_side.config_loaded` into the loop engine's `stage_early`) | flow-10 |
-| Recovery and removal | no negative slack | recovery +0.589 ns, removal +0.330 ns (fast) | flow-10 |
+| Recovery and removal | no negative slack | recovery +0.589 ns at slow, removal +0.330 ns at fast | flow-10 |
 | Hold, every corner, every mode | no negative slack | +0.051 ns at fast in func, bist and shift (a scan link into the loop engine's state row); the AGC gain paths into the core_div4 output registers, which failed flow-9, read +0.289 ns at slow | flow-10 |
 | Slew and capacitance | Liberty limits | pass in every mode and corner (electrical 28 of 28 items); the 19 pad pins that face the board are judged by their delay tables' range | flow-10 |
 | Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | pass (clocks group, 33 of 33 items): clock-pin slew 129.6 ps at typical; port skew at most 0.137 ns in func and bist (ring_clk, limit 1.5 ns; core_clk 0.123 ns, limit 0.5 ns) and 0.734 ns in shift (limit 1.2 ns) | flow-10 |
