@@ -315,18 +315,31 @@ shortens or lengthens the step of the strobe, and its integral term accumulates 
 timing_ki into the timing integrator, whose value shifted right by 8 corrects each step. The timing
 integrator is limited to plus or minus 24,576, as derived under Loop gains.
 
-A normalized sample at the scaler's limit (511 or -512) means that the amplitude estimate lags far
-behind the signal, as when a subcarrier returns from a fade, and the limited samples then magnify
-the detector outputs. An integrator therefore takes no increment from a strobe at which one of its
-detector's inputs is at the limit: In or Qn for the frequency correction, and In_mid,
-In_prev_strobe or In for the timing integrator. The proportional terms still act.
+A normalized sample above 383 in magnitude (1.5 times the amplitude of 256) means that the
+amplitude estimate lags behind the signal, as when a subcarrier returns from a fade, and such
+samples magnify the detector outputs. An integrator therefore takes no increment from a strobe at
+which one of its detector's inputs is above 383 in magnitude: In or Qn for the frequency
+correction, and In_mid, In_prev_strobe or In for the timing integrator. The proportional terms
+still act.
 
 The SNR estimate is the deviation D, an average (shift 5) of \| \|In\| - 256 \| at strobes, which
 starts at 256 after reset. The combining weight is read from a 32-entry table indexed by min(D, 255)
 >> 3, where entry 0 is 255 and entry i is min(255, round(16384 / (8 i + 4)^2)). The weight is
 roughly proportional to the SNR, and it is 0 for a subcarrier that has just started. The lock metric
-is an average (shift 5) of \|In\| - \|Qn\| at strobes. A subcarrier becomes locked when the metric
-reaches the lock-on level (160 at reset) and unlocked when it falls below the lock-off level (96).
+is an average (shift 5) of \|In\| - \|Qn\| at strobes. The timing metric is an average (shift 5) of
+\|In\| - \|In_mid\| at strobes, with In_mid the midpoint before the strobe. It starts at 0 and is
+about +100 with the strobes on the symbol centres and negative with the strobes on the symbol
+transitions, which is the Gardner detector's unstable point. A subcarrier becomes locked when the
+lock metric reaches the lock-on level (160 at reset) and the timing metric reaches 32 in the same
+strobe. It becomes unlocked when the lock metric falls below the lock-off level (96).
+
+Until a subcarrier is locked, its timing integrator takes a quarter of the increment, (P << 8)
+>>> (timing_ki + 2). Near the unstable point the Gardner output keeps one sign for many symbols
+while the strobes slowly move away, and at full gain the integrator would take that up as a false
+rate. An unlocked subcarrier whose lock metric has reached the lock-on level while its timing
+metric is at or below -32 has its strobes on the transitions. Its next interpolant is then a strobe
+instead of a midpoint, which moves the strobes by half a symbol onto the symbol centres, and its
+timing metric restarts from 0. The interpolant after that is a midpoint again.
 
 At each strobe the engine sends the NCO update to the front end and a symbol event to the combiner,
 both for one cycle. The event carries the soft value In >>> 2 in 8 bits (nominally plus or minus
@@ -389,13 +402,32 @@ The timing loop holds a transmitter symbol clock within plus or minus 1,000 ppm 
 against the ADC sample clock, with no symbol added or dropped. The timing integrator shifted right by
 8 corrects each step in units of 2^-16 of a sample, so a rate offset r needs an integrator value of
 r x 2^24, which is 16,777 at 1,000 ppm. The integrator is limited to plus or minus 24,576 (about
-1,465 ppm). The margin of about 7,800 above 16,777 covers the integrator's own noise, which swings it
-by up to about 6,500 around its mean in case ppm_fast.
+1,465 ppm), which leaves room above 16,777 for its own noise. That noise swings it by up to about
+6,500 around its mean in case ppm_fast.
 
-The limit must also stay below the rate that the proportional term alone can hold, or the
-integrator can wind up to a value at which the loop slips continuously instead of pulling it back.
-For a roughly sinusoidal S-curve the Gardner output peaks near 87,350 / pi = 27,800, which moves the
-strobe by 217 units per symbol and holds about 1,650 ppm.
+Whatever part of the rate the integrator does not hold, the proportional term must. For a roughly
+sinusoidal S-curve the Gardner output peaks near 87,350 / pi = 27,800, which moves the strobe by
+217 units per symbol and holds about 1,650 ppm (27,700 in integrator units). The integrator must
+therefore stay within about 1,650 ppm of the transmitter's rate from lock-on, or the loop slips. The
+limit cannot ensure this. With the integrator at one limit and the transmitter at the far end of the
+tolerance the distance is 2,465 ppm, and any limit that still reaches 1,000 ppm leaves at least
+2,000 ppm there. The distance is kept small by the rules of the loop engine instead:
+
+* Before lock the integrator takes a quarter of each increment, and strobes on the transitions are
+  moved half a symbol, so the one-signed output near the unstable point adds little to it.
+* Lock-on needs the timing metric, so from lock-on the strobes lie near the symbol centres, where
+  the loop is linear. From there the integrator settles on the transmitter's rate and, at a damping
+  of 0.58, passes it by at most about 11% of its distance at lock-on.
+* No increment is taken from a detector input above 383, so the magnified samples after a fade add
+  nothing. A subcarrier that fades unlocks and integrates at a quarter of the gain until it is
+  locked again.
+
+In 420 lock-ins of the reference model from reset, 60 each at plus and minus 1,000, 990 and 500 ppm
+and at -10 ppm, with random data delays and carrier offsets within 1 kHz, clean roll-off 1 signals
+and 600 us each, the integrator stayed within 25,276 (1,507 ppm) of the transmitter's rate from
+lock-on, no decision after lock-on was in error, and lock-on came within 232 us (median 48 us). The
+same 420 lock-ins on the loop of release 1.2, which integrated every strobe at full gain and locked
+on the lock metric alone, left 22 runs with wrong decisions after lock-on.
 
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~

@@ -6,6 +6,15 @@ ONE = 1 << 16
 EMA_SHIFT = 5
 AMPLITUDE_FLOOR = 16
 TIMING_LIMIT = 24576
+# Largest detector input that an integrator takes, 1.5 times the normalized amplitude
+INPUT_LIMIT = 383
+# Level of the average of |In| - |In_mid| that lock-on needs
+TIMING_LOCK = 32
+# Extra integral shift of the timing loop until lock
+ACQUIRE_SHIFT = 2
+# Level at or below which an unlocked subcarrier swaps its strobes and midpoints
+HANG_LEVEL = -32
+FLIP = 1
 AMPLITUDE_RESET = 8192
 DEVIATION_RESET = 8192
 
@@ -48,8 +57,8 @@ def normalize(value, amplitude_acc, enabled=True):
     return clamp(((product >> exponent) + 1) >> 1, -512, 511)
 
 
-def limited(value):
-    return value == 511 or value == -512
+def large(value):
+    return value > INPUT_LIMIT or value < -INPUT_LIMIT
 
 
 def magnitude(i, q):
@@ -72,6 +81,7 @@ class Subcarrier:
         self.amplitude = AMPLITUDE_RESET
         self.deviation = DEVIATION_RESET
         self.lock_metric = 0
+        self.timing_metric = 0
         self.locked = False
         self.strobe_next = True
         self.mid_i = 0
@@ -132,9 +142,9 @@ class LoopEngine:
             return mu + ONE + step_integral
         st.strobe_next = False
 
-        # run the Costas detector and the carrier loop, integrating only unlimited samples
+        # run the Costas detector and the carrier loop, integrating only samples within the limit
         carrier_error = -norm_q if norm_i < 0 else norm_q
-        carrier_increment = 0 if limited(norm_i) or limited(norm_q) else (carrier_error << 8) >> self.carrier_ki
+        carrier_increment = 0 if large(norm_i) or large(norm_q) else (carrier_error << 8) >> self.carrier_ki
         st.carrier_integrator = clamp(st.carrier_integrator + carrier_increment, -(1 << 31), (1 << 31) - 1)
         phase_step = wrap(carrier_error << self.carrier_kp, 24)
         delay = SECOND_UPDATE_DELAY if second else FIRST_UPDATE_DELAY
@@ -143,9 +153,10 @@ class LoopEngine:
         # run the Gardner detector and the timing loop
         gardner = st.mid_i * (st.strobe_i - norm_i)
         proportional = clamp(gardner >> self.timing_kp, -4096, 4095)
-        increment = clamp((gardner << 8) >> self.timing_ki, -(1 << 21), (1 << 21) - 1)
-        # hold the integrator while a detector input is limited
-        if limited(st.mid_i) or limited(st.strobe_i) or limited(norm_i):
+        # acquire at a quarter of the integral gain, and hold while a detector input is large
+        shift = self.timing_ki + (0 if st.locked else ACQUIRE_SHIFT)
+        increment = clamp((gardner << 8) >> shift, -(1 << 21), (1 << 21) - 1)
+        if large(st.mid_i) or large(st.strobe_i) or large(norm_i):
             increment = 0
         st.timing_integrator = clamp(st.timing_integrator + increment, -TIMING_LIMIT, TIMING_LIMIT)
         st.strobe_i = norm_i
@@ -155,8 +166,18 @@ class LoopEngine:
         st.amplitude = st.amplitude - (st.amplitude >> EMA_SHIFT) + magnitude(value_i, value_q)
         st.deviation = st.deviation - (st.deviation >> EMA_SHIFT) + abs(abs(norm_i) - 256)
         st.lock_metric = st.lock_metric - (st.lock_metric >> EMA_SHIFT) + abs(norm_i) - abs(norm_q)
+        st.timing_metric = st.timing_metric - (st.timing_metric >> EMA_SHIFT) + abs(norm_i) - abs(st.mid_i)
         level = st.lock_metric >> EMA_SHIFT
-        st.locked = level >= self.lock_off if st.locked else level >= self.lock_on
+        timing_level = st.timing_metric >> EMA_SHIFT
+        if st.locked:
+            st.locked = level >= self.lock_off
+        else:
+            st.locked = level >= self.lock_on and timing_level >= TIMING_LOCK and weight > 0
+
+            # move the strobes half a symbol when they sit on the transitions
+            if FLIP and level >= self.lock_on and timing_level <= HANG_LEVEL:
+                st.strobe_next = True
+                st.timing_metric = 0
 
         symbols.append({
             'sample': sample_index,

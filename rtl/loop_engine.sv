@@ -46,6 +46,7 @@ module loop_engine
   logic [16:0]        row_amplitude [N];
   logic [13:0]        row_deviation [N];
   logic signed [15:0] row_lock_metric [N];
+  logic signed [15:0] row_timing_metric [N];
   logic signed [9:0]  row_strobe_i [N];
   logic signed [9:0]  row_mid_i [N];
 
@@ -317,6 +318,8 @@ module loop_engine
   logic signed [10:0] deviation_offset;
   logic [8:0]         deviation_sample;
   logic signed [10:0] lock_sample;
+  logic [9:0]         abs_mid_i;
+  logic signed [10:0] timing_sample;
   logic               behind_7;
   logic               behind_8;
   logic               behind_9;
@@ -330,17 +333,19 @@ module loop_engine
   assign deviation_offset = signed'({1'b0, abs_norm_i}) - 11'sd256;
   assign deviation_sample = deviation_offset[10] ? 9'(-deviation_offset) : 9'(deviation_offset);
   assign lock_sample = signed'({1'b0, abs_norm_i}) - signed'({1'b0, abs_norm_q});
+  assign abs_mid_i = mid_read[9] ? 10'(-11'(mid_read)) : 10'(mid_read);
+  assign timing_sample = signed'({1'b0, abs_norm_i}) - signed'({1'b0, abs_mid_i});
 
-  // Hold both integrators while a detector input sits at the scaler's limit. The amplitude
-  // estimate then lags far behind the signal (a return from a fade), so the limited samples
-  // magnify the detector outputs and would wind the integrators up.
-  logic limited_i;
-  logic limited_q;
-  logic limited_strobe;
+  // Hold both integrators while a detector input is above 1.5 times the normalized amplitude.
+  // The amplitude estimate then lags behind the signal (a return from a fade), so the large
+  // samples magnify the detector outputs and would wind the integrators up.
+  logic large_i;
+  logic large_q;
+  logic large_strobe;
 
-  assign limited_i = s6_norm_i[8:0] == {9{!s6_norm_i[9]}};
-  assign limited_q = s6_norm_q[8:0] == {9{!s6_norm_q[9]}};
-  assign limited_strobe = row_strobe_i[stage_index[6]][8:0] == {9{!row_strobe_i[stage_index[6]][9]}};
+  assign large_i = (s6_norm_i > 10'sd383) || (s6_norm_i < -10'sd383);
+  assign large_q = (s6_norm_q > 10'sd383) || (s6_norm_q < -10'sd383);
+  assign large_strobe = (row_strobe_i[stage_index[6]] > 10'sd383) || (row_strobe_i[stage_index[6]] < -10'sd383);
 
   logic signed [9:0]  s7_norm_i;
   logic signed [9:0]  s7_mid_i;
@@ -353,6 +358,8 @@ module loop_engine
   logic signed [10:0] s7_gardner_difference;
   logic [8:0]         s7_deviation_sample;
   logic signed [10:0] s7_lock_sample;
+  logic signed [15:0] s7_timing_metric;
+  logic signed [10:0] s7_timing_sample;
   logic [11:0]        s7_magnitude;
   logic               s7_carrier_hold;
   logic               s7_timing_hold;
@@ -370,6 +377,8 @@ module loop_engine
       s7_gardner_difference <= '0;
       s7_deviation_sample <= '0;
       s7_lock_sample <= '0;
+      s7_timing_metric <= '0;
+      s7_timing_sample <= '0;
       s7_magnitude <= '0;
       s7_carrier_hold <= 1'b0;
       s7_timing_hold <= 1'b0;
@@ -385,9 +394,11 @@ module loop_engine
       s7_gardner_difference <= gardner_difference;
       s7_deviation_sample <= deviation_sample;
       s7_lock_sample <= lock_sample;
+      s7_timing_metric <= row_timing_metric[stage_index[6]];
+      s7_timing_sample <= timing_sample;
       s7_magnitude <= s6_magnitude;
-      s7_carrier_hold <= limited_i || limited_q;
-      s7_timing_hold <= limited_i || limited_strobe;
+      s7_carrier_hold <= large_i || large_q;
+      s7_timing_hold <= large_i || large_strobe;
     end
   end
 
@@ -398,18 +409,26 @@ module loop_engine
   logic [16:0]        amplitude_next;
   logic [13:0]        deviation_next;
   logic signed [15:0] lock_metric_next;
+  logic signed [15:0] timing_metric_next;
   logic [7:0]         weight_before;
   logic signed [18:0] mu_base;
   logic               timing_hold;
+  logic [4:0]         integral_shift;
 
   assign gardner_product = s7_mid_i * s7_gardner_difference;
   assign carrier_increment = s7_carrier_hold ? 19'sd0 : ((19'(s7_costas_error) <<< 8) >>> carrier_ki);
-  assign timing_hold = s7_timing_hold || (s7_mid_i[8:0] == {9{!s7_mid_i[9]}});
+  assign timing_hold = s7_timing_hold || (s7_mid_i > 10'sd383) || (s7_mid_i < -10'sd383);
   assign phase_step = 24'(s7_costas_error) << carrier_kp;
+
+  // Acquire at a quarter of the integral gain until the subcarrier locks. Near the detector's
+  // unstable point (strobes on the transitions) its output keeps one sign for many symbols, and
+  // at full gain the integrator would take that up as a false rate.
+  assign integral_shift = 5'(timing_ki) + (locked[stage_index[7]] ? 5'd0 : 5'd2);
 
   assign amplitude_next = s7_amplitude - (s7_amplitude >> 5) + 17'(s7_magnitude);
   assign deviation_next = s7_deviation - (s7_deviation >> 5) + 14'(s7_deviation_sample);
   assign lock_metric_next = s7_lock_metric - (s7_lock_metric >>> 5) + 16'(s7_lock_sample);
+  assign timing_metric_next = s7_timing_metric - (s7_timing_metric >>> 5) + 16'(s7_timing_sample);
 
   loop_weight u_weight_before (.deviation(s7_deviation), .weight(weight_before));
 
@@ -423,10 +442,12 @@ module loop_engine
   logic [16:0]        s8_amplitude;
   logic [13:0]        s8_deviation;
   logic signed [15:0] s8_lock_metric;
+  logic signed [15:0] s8_timing_metric;
   logic [7:0]         s8_weight;
   logic signed [18:0] s8_mu_base;
   logic signed [31:0] s8_carrier;
   logic               s8_locked;
+  logic [4:0]         s8_integral_shift;
   logic               s8_timing_hold;
 
   always_ff @(posedge stage_clk[8] or negedge rst_n) begin
@@ -438,10 +459,12 @@ module loop_engine
       s8_amplitude <= '0;
       s8_deviation <= '0;
       s8_lock_metric <= '0;
+      s8_timing_metric <= '0;
       s8_weight <= '0;
       s8_mu_base <= '0;
       s8_carrier <= '0;
       s8_locked <= 1'b0;
+      s8_integral_shift <= '0;
       s8_timing_hold <= 1'b0;
     end else begin
       s8_norm_i <= s7_norm_i;
@@ -451,10 +474,12 @@ module loop_engine
       s8_amplitude <= amplitude_next;
       s8_deviation <= deviation_next;
       s8_lock_metric <= lock_metric_next;
+      s8_timing_metric <= timing_metric_next;
       s8_weight <= weight_before;
       s8_mu_base <= mu_base;
       s8_carrier <= row_carrier_integrator[stage_index[7]];
       s8_locked <= locked[stage_index[7]];
+      s8_integral_shift <= integral_shift;
       s8_timing_hold <= timing_hold;
     end
   end
@@ -467,7 +492,9 @@ module loop_engine
   logic signed [28:0] integral_shifted;
   logic signed [21:0] integral_increment;
   logic signed [10:0] lock_level;
+  logic signed [10:0] timing_level;
   logic               lock_next;
+  logic               flip;
   logic               output_valid;
 
   assign carrier_sum = 33'(s8_carrier) + 33'(s8_carrier_increment);
@@ -481,7 +508,7 @@ module loop_engine
   end
 
   assign proportional_shifted = s8_gardner_product >>> timing_kp;
-  assign integral_shifted = (29'(s8_gardner_product) <<< 8) >>> timing_ki;
+  assign integral_shifted = (29'(s8_gardner_product) <<< 8) >>> s8_integral_shift;
 
   always_comb begin
     if (proportional_shifted > 21'sd4095) begin
@@ -502,8 +529,18 @@ module loop_engine
     end
   end
 
+  // lock on only with the strobes nearer the symbol centres than the midpoints, and with a weight
   assign lock_level = s8_lock_metric[15:5];
-  assign lock_next = s8_locked ? (lock_level >= signed'({2'b0, lock_off})) : (lock_level >= signed'({2'b0, lock_on}));
+  assign timing_level = s8_timing_metric[15:5];
+  assign lock_next = s8_locked ? (lock_level >= signed'({2'b0, lock_off}))
+                               : ((lock_level >= signed'({2'b0, lock_on})) && (timing_level >= 11'sd32)
+                                  && (s8_weight != 8'd0));
+
+  // Swap strobes and midpoints of an unlocked subcarrier whose strobes sit on the transitions.
+  // The loop would leave that unstable point only slowly, so the next interpolant becomes a
+  // strobe and the timing metric starts again from zero.
+  assign flip = stage_strobe[8] && !stage_skip[8] && !s8_locked
+                && (lock_level >= signed'({2'b0, lock_on})) && (timing_level <= -11'sd32);
   assign output_valid = stage_valid[8] && stage_strobe[8] && !stage_skip[8] && active[stage_index[8]];
 
   logic signed [9:0]  s9_norm_i;
@@ -513,7 +550,9 @@ module loop_engine
   logic [16:0]        s9_amplitude;
   logic [13:0]        s9_deviation;
   logic signed [15:0] s9_lock_metric;
+  logic signed [15:0] s9_timing_metric;
   logic               s9_lock;
+  logic               s9_flip;
   logic signed [18:0] s9_mu_base;
   logic signed [20:0] s9_timing_integrator;
 
@@ -526,7 +565,9 @@ module loop_engine
       s9_amplitude <= '0;
       s9_deviation <= '0;
       s9_lock_metric <= '0;
+      s9_timing_metric <= '0;
       s9_lock <= 1'b0;
+      s9_flip <= 1'b0;
       s9_mu_base <= '0;
       s9_timing_integrator <= '0;
       upd_phase <= '0;
@@ -539,7 +580,9 @@ module loop_engine
       s9_amplitude <= s8_amplitude;
       s9_deviation <= s8_deviation;
       s9_lock_metric <= s8_lock_metric;
+      s9_timing_metric <= s8_timing_metric;
       s9_lock <= lock_next;
+      s9_flip <= flip;
       s9_mu_base <= s8_mu_base;
       s9_timing_integrator <= row_timing_integrator[stage_index[8]];
       upd_phase <= s8_phase_step;
@@ -571,6 +614,7 @@ module loop_engine
   logic [16:0]        mu_written;
   logic               set_pending;
   logic               strobe_written;
+  logic signed [15:0] timing_metric_written;
 
   assign timing_sum = 23'(s9_timing_integrator) + 23'(s9_integral_increment);
 
@@ -599,7 +643,8 @@ module loop_engine
     end
   end
 
-  assign strobe_written = stage_skip[9] ? stage_strobe[9] : !stage_strobe[9];
+  assign strobe_written = stage_skip[9] ? stage_strobe[9] : (!stage_strobe[9] || s9_flip);
+  assign timing_metric_written = s9_flip ? 16'sd0 : s9_timing_metric;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
@@ -629,6 +674,7 @@ module loop_engine
       .next_amplitude          (s9_amplitude),
       .next_deviation          (s9_deviation),
       .next_lock_metric        (s9_lock_metric),
+      .next_timing_metric      (timing_metric_written),
       .next_normalized         (s9_norm_i),
       .previous_i              (row_previous_i[k]),
       .previous_q              (row_previous_q[k]),
@@ -641,6 +687,7 @@ module loop_engine
       .amplitude               (row_amplitude[k]),
       .deviation               (row_deviation[k]),
       .lock_metric             (row_lock_metric[k]),
+      .timing_metric           (row_timing_metric[k]),
       .strobe_i                (row_strobe_i[k]),
       .mid_i                   (row_mid_i[k])
     );

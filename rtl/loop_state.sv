@@ -18,6 +18,7 @@ module loop_state (
   input  logic [16:0]        next_amplitude,
   input  logic [13:0]        next_deviation,
   input  logic signed [15:0] next_lock_metric,
+  input  logic signed [15:0] next_timing_metric,
   input  logic signed [9:0]  next_normalized,
   output logic signed [11:0] previous_i,
   output logic signed [11:0] previous_q,
@@ -30,6 +31,7 @@ module loop_state (
   output logic [16:0]        amplitude,
   output logic [13:0]        deviation,
   output logic signed [15:0] lock_metric,
+  output logic signed [15:0] timing_metric,
   output logic signed [9:0]  strobe_i,
   output logic signed [9:0]  mid_i
 );
@@ -96,6 +98,7 @@ module loop_state (
       amplitude <= 17'd8192;
       deviation <= 14'd8192;
       lock_metric <= '0;
+      timing_metric <= '0;
       strobe_i <= '0;
     end else if (clear) begin
       timing_integrator <= '0;
@@ -103,6 +106,7 @@ module loop_state (
       amplitude <= 17'd8192;
       deviation <= 14'd8192;
       lock_metric <= '0;
+      timing_metric <= '0;
       strobe_i <= '0;
     end else begin
       timing_integrator <= next_timing_integrator;
@@ -110,6 +114,7 @@ module loop_state (
       amplitude <= next_amplitude;
       deviation <= next_deviation;
       lock_metric <= next_lock_metric;
+      timing_metric <= next_timing_metric;
       strobe_i <= next_normalized;
     end
   end

@@ -19,6 +19,12 @@ faults, record` (no locked limits lay beside that clone). Every own check passes
 `SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Release
 1.2).
 
+After release 1.2 the timing loop's acquisition and lock rules changed in the RTL (specification,
+sections Loop engine and Loop gains): the loop locks only with its strobes near the symbol centres,
+acquires at a quarter of the integral gain, moves strobes that sit on the transitions by half a
+symbol, and holds both integrators on detector inputs above 1.5 times the normalized amplitude. That
+RTL has no closing run yet, so the layout figures below are still those of release 1.2's RTL.
+
 Since release 1.1 (commit d77dcb1, run flow-7), three reception faults of the RTL have been fixed (a
 timing-loop windup that slipped symbols, a rejected search that took a clean subcarrier's alignment
 while the reference faded, and SC_STATUS of absent subcarriers read through the core), every NCO
