@@ -3,7 +3,8 @@ Ibisbill-SIMRX design review
 
 The plan was reviewed before design work, with only the hand-off sheet and the plan as input. Each
 finding below is a case that the plan, as first written, would have failed. Findings R1 to R11 come from the first
-review and C1 to C4 from a second review of the plan. Every fix is in the Ibisbill-SIMRX
+review and C1 to C4 from a second review of the plan. L1 to L6 come from a review of the timing
+loop's acquisition and lock rules when they were changed after release 1.2. Every fix is in the Ibisbill-SIMRX
 specification, and no requirement was eased. The last column names the run, assertion or script that
 covers the finding. A finding stays open until that test exists and passes.
 
@@ -147,3 +148,50 @@ covers the finding. A finding stays open until that test exists and passes.
        zero weight for earlier tags.
      - Bench run test=relock, a subcarrier that falls far behind, relocks and realigns
      - closed: test=relock switches a subcarrier off for 320 symbols, so that it realigns by 319 symbols onto words still in its SRAM, and fails with the rule removed (control mutant 90)
+   * - L1
+     - A strobe swap at a strobe that sets a second interpolant of its pair makes that second
+       interpolant a strobe. It is issued in cycle 10 and its NCO update lands in cycle 19, over
+       the carrier loop limit of 12.
+     - medium
+     - The swap waits for a strobe that sets no second interpolant.
+     - Bench runs in which subcarriers swap (cases reference_fade, search_fade, relock, ppm,
+       agc_surge and subset), compared with the reference model, and the loop latency script
+     - open until the closing run of the changed RTL
+   * - L2
+     - Lock-on by the lock and timing metrics alone comes a few strobes after a swap, while the
+       deviation estimate still gives a weight of 0, and a lone subcarrier then releases decisions
+       of soft value 0.
+     - medium
+     - Lock-on also needs a weight that is not 0, and the specification states it.
+     - tests/lock_in_model.py, 420 lock-ins at up to plus or minus 1,000 ppm
+     - closed: no decision error in the 420 lock-ins
+   * - L3
+     - A subcarrier back from a fade locks while its samples are still magnified. Its deviation
+       estimate then climbs past 184 and its weight falls to 0 for about 20 strobes.
+     - medium
+     - Lock-on also needs every input of the timing integrator within 383.
+     - tests/lock_in_model.py with fades of 50 us and 1 ms
+     - open until the fade runs are recorded
+   * - L4
+     - Through a long fade the timing integrator takes noise increments, and their rounding toward
+       minus infinity drifts it by about half a unit a strobe, some 17,600 in 20 ms, which leaves
+       the proportional term more than it holds.
+     - medium
+     - The timing integrator of an unlocked subcarrier holds while its lock metric is below the
+       lock-off level.
+     - tests/lock_in_model.py with a fade of 1 ms
+     - open until the fade runs are recorded
+   * - L5
+     - The overshoot of 11% in Loop gains holds only for a lock-on with the strobes on the symbol
+       centres. With the strobes 0.1 symbol off it is about 18%.
+     - low
+     - Loop gains gives both figures.
+     - Specification, section Loop gains
+     - closed
+   * - L6
+     - The verification plan still says that case reference_fade locks with its strobes on the
+       transitions, and the loop engine text that interpolants always alternate.
+     - low
+     - Both passages describe the swap.
+     - Specification, sections Loop engine and Verification plan
+     - closed

@@ -285,7 +285,7 @@ lowers mu by 1.0. Otherwise the sample yields a linear interpolant y = prev + ((
 16) on both rails, and mu advances by the interpolant step, which is 1.0 plus the timing correction.
 If the advanced mu is still below 1.0, the same pair of samples needs a second interpolant, which
 waits as the pending entry of its subcarrier. Interpolants alternate between on-time strobes and
-midpoints. A midpoint that follows a strobe is set pending at the strobe's write-back. A midpoint
+midpoints, except at a strobe swap (below). A midpoint that follows a strobe is set pending at the strobe's write-back. A midpoint
 itself changes only mu, the strobe flag and the stored midpoint value, and its step is 1.0 plus the
 timing trim (the timing integrator shifted right by 8). The state row therefore shows when the
 sample arrives whether a strobe must follow the midpoint (mu plus the trim below 0), and the strobe
@@ -326,20 +326,31 @@ The SNR estimate is the deviation D, an average (shift 5) of \| \|In\| - 256 \| 
 starts at 256 after reset. The combining weight is read from a 32-entry table indexed by min(D, 255)
 >> 3, where entry 0 is 255 and entry i is min(255, round(16384 / (8 i + 4)^2)). The weight is
 roughly proportional to the SNR, and it is 0 for a subcarrier that has just started. The lock metric
-is an average (shift 5) of \|In\| - \|Qn\| at strobes. The timing metric is an average (shift 5) of
-\|In\| - \|In_mid\| at strobes, with In_mid the midpoint before the strobe. It starts at 0 and is
-about +100 with the strobes on the symbol centres and negative with the strobes on the symbol
-transitions, which is the Gardner detector's unstable point. A subcarrier becomes locked when the
-lock metric reaches the lock-on level (160 at reset) and the timing metric reaches 32 in the same
-strobe. It becomes unlocked when the lock metric falls below the lock-off level (96).
+is an average (shift 5) of \|In\| - \|Qn\| at strobes, and it starts at 0. The timing metric is an
+average (shift 5) of \|In\| - \|In_mid\| at strobes, with In_mid the stored midpoint. It starts at
+0 and is about +100 with the strobes on the symbol centres and negative with the strobes on the
+symbol transitions, which is the Gardner detector's unstable point.
+
+An unlocked subcarrier becomes locked at a strobe after which the lock metric is at the lock-on
+level (160 at reset) or above and the timing metric at 32 or above, at which the weight (from the
+deviation before the strobe) is not 0, and at which no input of the timing integrator is above 383.
+A locked subcarrier becomes unlocked at a strobe after which the lock metric is below the lock-off
+level (96). Decisions therefore start only with the strobes near the symbol centres and with
+amplitude and deviation estimates that have nearly settled.
 
 Until a subcarrier is locked, its timing integrator takes a quarter of the increment, (P << 8)
->>> (timing_ki + 2). Near the unstable point the Gardner output keeps one sign for many symbols
-while the strobes slowly move away, and at full gain the integrator would take that up as a false
-rate. An unlocked subcarrier whose lock metric has reached the lock-on level while its timing
-metric is at or below -32 has its strobes on the transitions. Its next interpolant is then a strobe
-instead of a midpoint, which moves the strobes by half a symbol onto the symbol centres, and its
-timing metric restarts from 0. The interpolant after that is a midpoint again.
+>>> (timing_ki + 2), and none at all while its lock metric before the strobe is below the lock-off
+level. Near the unstable point the Gardner output keeps one sign for many symbols while the strobes
+slowly move away, and at full gain the integrator would take that up as a false rate. Without a
+carrier, as in a fade, the increments are noise whose rounding toward minus infinity would drift
+the integrator by about half a unit a strobe.
+
+An unlocked subcarrier whose lock metric after a strobe is at the lock-on level or above while its
+timing metric is at or below -32 has its strobes on the transitions. If that strobe sets no second
+interpolant of its pair, its timing metric restarts from 0 and its next interpolant is a strobe
+instead of a midpoint, which moves the strobes by half a symbol onto the symbol centres. Otherwise
+the swap waits for a later strobe. The swapped strobe works as any other, with the stored midpoint
+as In_mid, and the interpolant after it is a midpoint again.
 
 At each strobe the engine sends the NCO update to the front end and a symbol event to the combiner,
 both for one cycle. The event carries the soft value In >>> 2 in 8 bits (nominally plus or minus
@@ -416,18 +427,21 @@ tolerance the distance is 2,465 ppm, and any limit that still reaches 1,000 ppm 
 * Before lock the integrator takes a quarter of each increment, and strobes on the transitions are
   moved half a symbol, so the one-signed output near the unstable point adds little to it.
 * Lock-on needs the timing metric, so from lock-on the strobes lie near the symbol centres, where
-  the loop is linear. From there the integrator settles on the transmitter's rate and, at a damping
-  of 0.58, passes it by at most about 11% of its distance at lock-on.
+  the loop is linear. From there the integrator settles on the transmitter's rate. At a damping of
+  0.58 it passes the rate by about 11% of its distance at lock-on with the strobes on the centres,
+  and by about a fifth with the strobes 0.1 symbol off, where the proportional term holds 1,000 ppm.
 * No increment is taken from a detector input above 383, so the magnified samples after a fade add
-  nothing. A subcarrier that fades unlocks and integrates at a quarter of the gain until it is
-  locked again.
+  nothing. A subcarrier that fades unlocks, and its integrator holds while the lock metric is below
+  the lock-off level, so it keeps the rate that it had before the fade.
 
-In 420 lock-ins of the reference model from reset, 60 each at plus and minus 1,000, 990 and 500 ppm
-and at -10 ppm, with random data delays and carrier offsets within 1 kHz, clean roll-off 1 signals
-and 600 us each, the integrator stayed within 25,276 (1,507 ppm) of the transmitter's rate from
-lock-on, no decision after lock-on was in error, and lock-on came within 232 us (median 48 us). The
-same 420 lock-ins on the loop of release 1.2, which integrated every strobe at full gain and locked
-on the lock metric alone, left 22 runs with wrong decisions after lock-on.
+In 420 lock-ins of the reference model from reset (``tests/lock_in_model.py``), 60 each at plus and
+minus 1,000, 990 and 500 ppm and at -10 ppm, with random data delays and carrier offsets within
+1 kHz, clean roll-off 1 signals and 600 us each, the integrator stayed within 24,233 (1,444 ppm) of
+the transmitter's rate from lock-on, no decision after lock-on was in error, and lock-on came within
+212 us (median 48 us). The same 420 lock-ins on the loop of release 1.2, which integrated every
+strobe at full gain and locked on the lock metric alone, left 22 runs with wrong decisions after
+lock-on. With a fade of 50 us or of 1 ms after 300 us, 20 lock-ins each at +990, -990 and -10 ppm
+gave no wrong decision before the fade or after the return.
 
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +486,8 @@ Only strobes update the NCO. A strobe that follows a midpoint of the same sample
 cycle 1, and the NCO register takes its update in cycle 11. Each cycle in which another entry takes
 the engine input first delays it by one cycle, and such a wait is contention, which the limit leaves
 out. A midpoint that follows a strobe is issued in cycle 10 at the earliest, after the strobe has
-written back. A subcarrier must leave at least 21 cycles between samples while a second interpolant
+written back. A strobe swap waits for a strobe that sets no second interpolant, so no strobe is ever
+issued that late. A subcarrier must leave at least 21 cycles between samples while a second interpolant
 is pending, and its samples are at least 25 accepted samples (33 core cycles) apart.
 
 Engine input order
@@ -1475,8 +1490,8 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
      - three subcarriers, one of which fades out and relocks, then is switched off through
        CONTROL for 320 symbols and realigns by 319 symbols onto words still in its SRAM, with no
        wrong decision around either event; then case reference_fade, in which one of five clean
-       subcarriers locks with its strobes on the symbol transitions, goes off for 150 us and takes
-       over from the reference just after its return, and every decision must be the transmitted
+       subcarriers starts with its strobes on the symbol transitions, is swapped onto the centres
+       before it locks, goes off for 150 us and takes over from the reference just after its return, and every decision must be the transmitted
        bit at one offset
    * - test=agc_steady
      - a steady sine at 80% of full scale, no over-range sample once settled, the gain held

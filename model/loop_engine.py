@@ -14,7 +14,6 @@ TIMING_LOCK = 32
 ACQUIRE_SHIFT = 2
 # Level at or below which an unlocked subcarrier swaps its strobes and midpoints
 HANG_LEVEL = -32
-FLIP = 1
 AMPLITUDE_RESET = 8192
 DEVIATION_RESET = 8192
 
@@ -153,10 +152,12 @@ class LoopEngine:
         # run the Gardner detector and the timing loop
         gardner = st.mid_i * (st.strobe_i - norm_i)
         proportional = clamp(gardner >> self.timing_kp, -4096, 4095)
-        # acquire at a quarter of the integral gain, and hold while a detector input is large
+        # acquire at a quarter of the integral gain, and hold while a detector input is large or
+        # while an unlocked subcarrier's lock metric is below the lock-off level
         shift = self.timing_ki + (0 if st.locked else ACQUIRE_SHIFT)
         increment = clamp((gardner << 8) >> shift, -(1 << 21), (1 << 21) - 1)
-        if large(st.mid_i) or large(st.strobe_i) or large(norm_i):
+        inputs_large = large(st.mid_i) or large(st.strobe_i) or large(norm_i)
+        if inputs_large or (not st.locked and (st.lock_metric >> EMA_SHIFT) < self.lock_off):
             increment = 0
         st.timing_integrator = clamp(st.timing_integrator + increment, -TIMING_LIMIT, TIMING_LIMIT)
         st.strobe_i = norm_i
@@ -169,13 +170,15 @@ class LoopEngine:
         st.timing_metric = st.timing_metric - (st.timing_metric >> EMA_SHIFT) + abs(norm_i) - abs(st.mid_i)
         level = st.lock_metric >> EMA_SHIFT
         timing_level = st.timing_metric >> EMA_SHIFT
+        mu_next = mu + ONE + step_integral + proportional
         if st.locked:
             st.locked = level >= self.lock_off
         else:
-            st.locked = level >= self.lock_on and timing_level >= TIMING_LOCK and weight > 0
+            st.locked = level >= self.lock_on and timing_level >= TIMING_LOCK and weight > 0 and not inputs_large
 
-            # move the strobes half a symbol when they sit on the transitions
-            if FLIP and level >= self.lock_on and timing_level <= HANG_LEVEL:
+            # move the strobes half a symbol when they sit on the transitions, unless a second
+            # interpolant of the same pair follows
+            if level >= self.lock_on and timing_level <= HANG_LEVEL and (second or mu_next >= ONE):
                 st.strobe_next = True
                 st.timing_metric = 0
 
@@ -189,4 +192,4 @@ class LoopEngine:
             'carrier_error': carrier_error,
             'timing_error': gardner,
         })
-        return mu + ONE + step_integral + proportional
+        return mu_next

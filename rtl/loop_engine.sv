@@ -412,18 +412,25 @@ module loop_engine
   logic signed [15:0] timing_metric_next;
   logic [7:0]         weight_before;
   logic signed [18:0] mu_base;
+  logic               inputs_large;
   logic               timing_hold;
   logic [4:0]         integral_shift;
 
   assign gardner_product = s7_mid_i * s7_gardner_difference;
   assign carrier_increment = s7_carrier_hold ? 19'sd0 : ((19'(s7_costas_error) <<< 8) >>> carrier_ki);
-  assign timing_hold = s7_timing_hold || (s7_mid_i > 10'sd383) || (s7_mid_i < -10'sd383);
+  assign inputs_large = s7_timing_hold || (s7_mid_i > 10'sd383) || (s7_mid_i < -10'sd383);
   assign phase_step = 24'(s7_costas_error) << carrier_kp;
 
   // Acquire at a quarter of the integral gain until the subcarrier locks. Near the detector's
   // unstable point (strobes on the transitions) its output keeps one sign for many symbols, and
   // at full gain the integrator would take that up as a false rate.
   assign integral_shift = 5'(timing_ki) + (locked[stage_index[7]] ? 5'd0 : 5'd2);
+
+  // Hold the timing integrator of an unlocked subcarrier while its lock metric is below the
+  // lock-off level. The detector then sees noise or an unsettled carrier, and the increments'
+  // rounding toward minus infinity would drift the integrator through a long fade.
+  assign timing_hold = inputs_large
+                       || (!locked[stage_index[7]] && (s7_lock_metric[15:5] < signed'({2'b0, lock_off})));
 
   assign amplitude_next = s7_amplitude - (s7_amplitude >> 5) + 17'(s7_magnitude);
   assign deviation_next = s7_deviation - (s7_deviation >> 5) + 14'(s7_deviation_sample);
@@ -448,6 +455,7 @@ module loop_engine
   logic signed [31:0] s8_carrier;
   logic               s8_locked;
   logic [4:0]         s8_integral_shift;
+  logic               s8_inputs_large;
   logic               s8_timing_hold;
 
   always_ff @(posedge stage_clk[8] or negedge rst_n) begin
@@ -465,6 +473,7 @@ module loop_engine
       s8_carrier <= '0;
       s8_locked <= 1'b0;
       s8_integral_shift <= '0;
+      s8_inputs_large <= 1'b0;
       s8_timing_hold <= 1'b0;
     end else begin
       s8_norm_i <= s7_norm_i;
@@ -480,6 +489,7 @@ module loop_engine
       s8_carrier <= row_carrier_integrator[stage_index[7]];
       s8_locked <= locked[stage_index[7]];
       s8_integral_shift <= integral_shift;
+      s8_inputs_large <= inputs_large;
       s8_timing_hold <= timing_hold;
     end
   end
@@ -529,12 +539,13 @@ module loop_engine
     end
   end
 
-  // lock on only with the strobes nearer the symbol centres than the midpoints, and with a weight
+  // lock on only with the strobes nearer the symbol centres than the midpoints, with a weight and
+  // with no large detector input
   assign lock_level = s8_lock_metric[15:5];
   assign timing_level = s8_timing_metric[15:5];
   assign lock_next = s8_locked ? (lock_level >= signed'({2'b0, lock_off}))
                                : ((lock_level >= signed'({2'b0, lock_on})) && (timing_level >= 11'sd32)
-                                  && (s8_weight != 8'd0));
+                                  && (s8_weight != 8'd0) && !s8_inputs_large);
 
   // Swap strobes and midpoints of an unlocked subcarrier whose strobes sit on the transitions.
   // The loop would leave that unstable point only slowly, so the next interpolant becomes a
@@ -614,6 +625,7 @@ module loop_engine
   logic [16:0]        mu_written;
   logic               set_pending;
   logic               strobe_written;
+  logic               swap;
   logic signed [15:0] timing_metric_written;
 
   assign timing_sum = 23'(s9_timing_integrator) + 23'(s9_integral_increment);
@@ -643,8 +655,11 @@ module loop_engine
     end
   end
 
-  assign strobe_written = stage_skip[9] ? stage_strobe[9] : (!stage_strobe[9] || s9_flip);
-  assign timing_metric_written = s9_flip ? 16'sd0 : s9_timing_metric;
+  // A swap waits for a strobe that sets no second interpolant of its pair, whose carrier update
+  // would otherwise come 9 cycles late.
+  assign swap = s9_flip && !set_pending;
+  assign strobe_written = stage_skip[9] ? stage_strobe[9] : (!stage_strobe[9] || swap);
+  assign timing_metric_written = swap ? 16'sd0 : s9_timing_metric;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
