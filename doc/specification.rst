@@ -1485,14 +1485,19 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
        decided bits in order; then case ppm_fast at +1000 ppm, in which all five subcarriers need a
        second interpolant in one decimated period, with STATUS read every 20 us so that a lost
        interpolant shows as a dropped lock or alignment, and one weighted sum past 2^17 whose
-       decision must sit at the limit
+       decision must sit at the limit; then cases lock_edge_0 to lock_edge_5, six lock-ins of
+       subcarrier 3 alone restarted by rx_reset, at +990 and -990 ppm and three data delays
+       each, every decision from rx_lock on judged against the transmitted bits
    * - test=relock
      - three subcarriers, one of which fades out and relocks, then is switched off through
        CONTROL for 320 symbols and realigns by 319 symbols onto words still in its SRAM, with no
        wrong decision around either event; then case reference_fade, in which one of five clean
        subcarriers starts with its strobes on the symbol transitions, is swapped onto the centres
-       before it locks, goes off for 150 us and takes over from the reference just after its return, and every decision must be the transmitted
-       bit at one offset
+       before it locks, goes off for 150 us and takes over from the reference just after its
+       return, and every decision must be the transmitted bit at one offset; then case takeover,
+       five clean subcarriers at -10.1 ppm restarted by rx_reset, in which subcarrier 0 fades
+       out and back and takes over when the reference goes off, every decision from rx_lock on
+       judged against the transmitted bits
    * - test=agc_steady
      - a steady sine at 80% of full scale, no over-range sample once settled, the gain held
    * - test=agc_surge

@@ -1031,6 +1031,7 @@ module simrx_tb;
     if (inverted == 8'd0 || inverted == enable_mask)
       fail($sformatf("ppm: inverted mask %02h, so no two groups were combined in opposite phases", inverted));
     run_ppm_fast();
+    run_lock_edge();
   endtask
 
   // Check that the case holds what the fast run is for
@@ -1191,6 +1192,7 @@ module simrx_tb;
     wait_end_of_signal();
     check_bits("relock", lock_time, $realtime, allowed_errors, 1'b1, checked);
     run_clean_fade("reference_fade");
+    run_takeover();
   endtask
 
   // Clean subcarriers that fade out one at a time, the reference among them. Every decision
@@ -1203,6 +1205,76 @@ module simrx_tb;
     lock_time = $realtime;
     wait_end_of_signal();
     check_sequence(name, lock_time, $realtime, 0);
+  endtask
+
+  // Restart reception with rx_reset and start the next stream once the core has its
+  // configuration. config_loaded rises 70 ring edges after the edge that ends the frame
+  // clearing rx_reset, so the stream starts two edges later and the front ends take 13 or 14
+  // idle samples ahead of line 0 (idle_samples in run.txt).
+  localparam int RESTART_EDGES = 72;
+
+  task automatic restart_stream(input string what);
+    logic [31:0] status;
+
+    pulse_rx_reset();
+    ring.idle(RESTART_EDGES);
+    adc.start();
+    ring.read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h, the stream started before config_loaded", what, status));
+  endtask
+
+  // Wait for rx_lock after a restart, then check every later decision of the stream
+  task automatic check_from_rx_lock(input string what);
+    realtime lock_time;
+
+    while (rx_lock !== 1'b1 && !adc.finished())
+      @(posedge adc_clk);
+    if (rx_lock !== 1'b1) begin
+      fail($sformatf("%s: no rx_lock within the stream of %0d samples", what, adc.sample_count));
+      return;
+    end
+    lock_time = $realtime;
+    note($sformatf("%s: rx_lock at sample %0d, model lock at sample %0d", what, adc.sample_index, lock_index));
+    wait_end_of_signal();
+    check_sequence(what, lock_time, $realtime, 0);
+  endtask
+
+  // Lock-ins of subcarrier 3 alone from rx_reset, at symbol clocks near both edges of the
+  // timing loop's range and at several timing phases. Each decision from rx_lock to the end of
+  // its stream must be the transmitted bit at one offset.
+  localparam int LOCK_EDGE_RUNS = 6;
+
+  // Power on and program a case without starting its stream
+  task automatic configure_from_power_on(input string name);
+    load_case(name);
+    rst_n = 1'b0;
+    #(300.0);
+    rst_n = 1'b1;
+    wait_ring_ready();
+    configure_case();
+    wait_core_ready(name);
+  endtask
+
+  task automatic run_lock_edge();
+    string name;
+
+    for (int i = 0; i < LOCK_EDGE_RUNS; i++) begin
+      name = $sformatf("lock_edge_%0d", i);
+      if (i == 0)
+        configure_from_power_on(name);
+      else
+        load_case(name);
+      restart_stream(name);
+      check_from_rx_lock(name);
+    end
+  endtask
+
+  // A subcarrier back from a fade takes over as the reference while its loop is still fresh
+  task automatic run_takeover();
+    configure_from_power_on("takeover");
+    restart_stream("takeover");
+    check_from_rx_lock("takeover");
   endtask
 
   // Gain that the model holds at a sample
@@ -1882,7 +1954,7 @@ module simrx_tb;
       test = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = "";
-    limit = 4.0e6;
+    limit = 6.0e6;
     #(limit);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test, limit / 1000.0));
     finish_test();
@@ -1928,6 +2000,8 @@ module simrx_tb;
       "test_mode":       run_test_mode();
       "reference_fade":  run_clean_fade("reference_fade");
       "search_fade":     run_clean_fade("search_fade");
+      "lock_edge":       run_lock_edge();
+      "takeover":        run_takeover();
       default:           fail({"unknown test ", test});
     endcase
     finish_test();

@@ -2,6 +2,7 @@
 # Stimulus and expected data for the testbench
 
 import argparse
+import functools
 import math
 import os
 import sys
@@ -281,6 +282,76 @@ def case_search_fade(rng):
                 fading=describe_off(off) + ['rolloff 1'], noise=CLEAN_NOISE)
 
 
+# Lock-ins of subcarrier 3 alone from rx_reset, at symbol clocks near both edges of the timing
+# loop's range. Each run is ppm, data delay in samples, carrier offset in Hz, carrier phase in
+# radians and the seed of its bits and noise.
+LOCK_EDGE_MASK = 0x08
+LOCK_EDGE_SAMPLES = 25000
+LOCK_EDGE_RUNS = [
+    (990.0, 312.83, 208.0, 2.959, 100),
+    (990.0, 367.56, -969.0, 1.179, 101),
+    (990.0, 116.13, -554.0, 4.58, 102),
+    (-990.0, 312.83, 208.0, 2.959, 103),
+    (-990.0, 367.56, -969.0, 1.179, 104),
+    (-990.0, 116.13, -554.0, 4.58, 105),
+]
+
+# Idle samples (code 512) that the front ends take ahead of line 0 after the testbench restarts
+# reception with rx_reset. The model takes them too, so that its lock-in follows the chip's.
+# The count was read from the chip's decisions in test=ppm, where it is 13 for every run but
+# lock_edge_2 (14), because core_clk drifts against adc_clk.
+LOCK_EDGE_IDLE = 13
+
+
+def case_lock_edge(rng, run):
+    ppm, delay, offset, phase, _ = LOCK_EDGE_RUNS[run]
+    samples = LOCK_EDGE_SAMPLES
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, ppm))
+    amplitudes = [CLEAN_AMPLITUDE if (LOCK_EDGE_MASK >> k) & 1 else 0 for k in range(N)]
+    lanes = lanes_for(amplitudes, [delay] * N, [offset] * N, [phase] * N)
+    signal = stimulus.synthesize(samples, bits, lanes, ppm=ppm, noise_codes=CLEAN_NOISE, rng=rng,
+                                 rolloff=CLEAN_ROLLOFF)
+    config = simrx_model.Config(sc_enable=LOCK_EDGE_MASK, agc_enable=False, manual_gain=16)
+    return dict(signal=signal, bits=bits, lanes=lanes, ppm=ppm, config=config,
+                writes=[(ADDR_CONTROL, control_word(LOCK_EDGE_MASK, 0, 16), 0)],
+                fading=['rolloff 1', 'restart by rx_reset'], noise=CLEAN_NOISE, idle=LOCK_EDGE_IDLE)
+
+
+# Five clean subcarriers at -10.1 ppm. Subcarrier 0 fades out and back, and the reference
+# (subcarrier 1) goes off just after subcarrier 0 is aligned again, so that subcarrier 0 takes
+# over with its timing loop fresh from the lock-in.
+TAKEOVER_PPM = -10.1
+TAKEOVER_SAMPLES = 40000
+TAKEOVER_FADE = (9500, 17000)
+TAKEOVER_REFERENCE_OFF = 26000
+TAKEOVER_IDLE = 13
+
+
+def case_takeover(rng):
+    samples = TAKEOVER_SAMPLES
+    mask = (1 << N) - 1
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, TAKEOVER_PPM))
+    delays = rng.uniform(0, 600, N)
+    offsets = rng.uniform(-1000, 1000, N)
+    phases = rng.uniform(0, 2 * math.pi, N)
+    off = {0: [TAKEOVER_FADE], 1: [(TAKEOVER_REFERENCE_OFF, samples)]}
+    n = np.arange(samples)
+    envelopes = []
+    for k in range(N):
+        envelope = np.ones(samples)
+        for first, last in off.get(k, []):
+            envelope[(n >= first) & (n < last)] = 0.0
+        envelopes.append(envelope)
+    lanes = lanes_for([CLEAN_AMPLITUDE] * N, delays, offsets, phases, envelopes)
+    signal = stimulus.synthesize(samples, bits, lanes, ppm=TAKEOVER_PPM, noise_codes=CLEAN_NOISE, rng=rng,
+                                 rolloff=CLEAN_ROLLOFF)
+    config = simrx_model.Config(sc_enable=mask, agc_enable=False, manual_gain=16)
+    return dict(signal=signal, bits=bits, lanes=lanes, ppm=TAKEOVER_PPM, config=config,
+                writes=[(ADDR_CONTROL, control_word(mask, 0, 16), 0)],
+                fading=describe_off(off) + ['rolloff 1', 'restart by rx_reset'], noise=CLEAN_NOISE,
+                idle=TAKEOVER_IDLE)
+
+
 CASE_BUILDERS = {
     'workload': (case_workload, 11),
     'subset': (case_subset, 12),
@@ -291,7 +362,10 @@ CASE_BUILDERS = {
     'ppm_fast': (case_ppm_fast, 17),
     'reference_fade': (case_reference_fade, 20),
     'search_fade': (case_search_fade, 39),
+    'takeover': (case_takeover, 41),
 }
+for run, entry in enumerate(LOCK_EDGE_RUNS):
+    CASE_BUILDERS['lock_edge_%d' % run] = (functools.partial(case_lock_edge, run=run), entry[4])
 
 
 # Run the model with one subcarrier disabled from one sample to another. Its front end holds
@@ -414,6 +488,19 @@ def wide_sum_lines(sums):
             if abs(total) >= WIDE_SUM]
 
 
+# Move the model's times back by the idle samples ahead of line 0, to within one core cycle
+def drop_idle(result, idle):
+    cycles = simrx_model.core_cycle(idle)
+    result.decisions = [(d[0], d[1], d[2] - cycles) + tuple(d[3:]) for d in result.decisions]
+    result.events = [(e[0] - cycles,) + tuple(e[1:]) for e in result.events]
+    for event in result.symbols:
+        event['sample'] -= idle
+        event['cycle'] -= cycles
+    for st in result.engine.state:
+        st.second_entries = [n - idle for n in st.second_entries]
+    return result
+
+
 def write_hex(path, values, digits):
     with open(path, 'w') as handle:
         handle.write('// %s\n' % HEADER)
@@ -442,6 +529,9 @@ def generate(name, verbose=True):
     try:
         if 'outage' in case:
             result = run_with_outage(case['signal'], config, case['outage'])
+        elif 'idle' in case:
+            idle = np.zeros(case['idle'], dtype=case['signal'].dtype)
+            result = drop_idle(simrx_model.run(np.concatenate([idle, case['signal']]), config), case['idle'])
         else:
             result = simrx_model.run(case['signal'], config)
     finally:
@@ -476,6 +566,8 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
     for k, lane in enumerate(case['lanes']):
         lines.append('carrier_phase_deg_%d %d' % (k, int(round(math.degrees(lane['phase']))) % 360))
     lines.append('noise_codes %g' % case['noise'])
+    if 'idle' in case:
+        lines.append('idle_samples %d' % case['idle'])
     for entry in case['fading']:
         lines.append('fading %s' % entry)
     lines.append('lock_index %d' % (locked if locked is not None else -1))
