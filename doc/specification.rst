@@ -1478,7 +1478,10 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
        the others, soft_kbps, the decided bits and the lock mask in the fade log; then case
        search_fade, in which the reference of two clean subcarriers goes off just before the
        other's periodic search, and every decision must be the transmitted bit at one offset
-       across the takeover
+       across the takeover; then case search_queue, five clean subcarriers restarted by
+       rx_reset with the lock-on level out of reach until LOCK_LEVELS is written back mid-stream,
+       so that all lock within about one symbol and the four alignment searches run back to
+       back, every decision from rx_lock on judged against the transmitted bits
    * - test=ppm
      - a 100 ppm transmit symbol-rate offset, subcarrier delays of several symbols, two groups of
        subcarriers locked in opposite Costas phases, second interpolants that fall together, the
@@ -1486,8 +1489,11 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
        second interpolant in one decimated period, with STATUS read every 20 us so that a lost
        interpolant shows as a dropped lock or alignment, and one weighted sum past 2^17 whose
        decision must sit at the limit; then cases lock_edge_0 to lock_edge_5, six lock-ins of
-       subcarrier 3 alone restarted by rx_reset, at +990 and -990 ppm and three data delays
-       each, every decision from rx_lock on judged against the transmitted bits
+       subcarrier 3 alone restarted by rx_reset, at +1000, +990, -1000 and -990 ppm and several
+       data delays, every decision from rx_lock on judged against the transmitted bits; then
+       case pilot, subcarrier 1 alone restarted by rx_reset with a carrier component at its own
+       frequency that gives its strobes two unequal levels, every decision from rx_lock on judged
+       against the transmitted bits
    * - test=relock
      - three subcarriers, one of which fades out and relocks, then is switched off through
        CONTROL for 320 symbols and realigns by 319 symbols onto words still in its SRAM, with no
@@ -1495,9 +1501,9 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
        subcarriers starts with its strobes on the symbol transitions, is swapped onto the centres
        before it locks, goes off for 150 us and takes over from the reference just after its
        return, and every decision must be the transmitted bit at one offset; then case takeover,
-       five clean subcarriers at -10.1 ppm restarted by rx_reset, in which subcarrier 0 fades
-       out and back and takes over when the reference goes off, every decision from rx_lock on
-       judged against the transmitted bits
+       five clean subcarriers at -10.1 ppm restarted by rx_reset, in which subcarrier 0 is off
+       for 200 us and takes over when the reference goes off about 50 us after its alignment,
+       every decision from rx_lock on judged against the transmitted bits
    * - test=agc_steady
      - a steady sine at 80% of full scale, no over-range sample once settled, the gain held
    * - test=agc_surge

@@ -165,6 +165,7 @@ module simrx_tb;
   logic [3:0] expected [MAX_BITS];
   int         bit_count;
   int         expected_count;
+  int         sent_bits;
   int         lock_index;
   int         settle_index;
   int         surge_index;
@@ -446,6 +447,7 @@ module simrx_tb;
     outage_end = 0;
     realign_index = 0;
     allowed_errors = 0;
+    sent_bits = 0;
     model_gain_steps = 0;
     for (int k = 0; k < 8; k++)
       carrier_offset_hz[k] = 0.0;
@@ -519,6 +521,8 @@ module simrx_tb;
       end
       else if (key == "allowed_errors" && $sscanf(line, "%s %d", key, value) == 2)
         allowed_errors = value;
+      else if (key == "sent_bits" && $sscanf(line, "%s %d", key, value) == 2)
+        sent_bits = value;
       else if (key == "enable_mask" && $sscanf(line, "%s %h", key, value) == 2)
         enable_mask = value[7:0];
       else if (key == "ring_write" && $sscanf(line, "%s %h %h", key, address, data) == 3 && case_writes < 64) begin
@@ -531,6 +535,15 @@ module simrx_tb;
       end
     end
     $fclose(fd);
+
+    // Judge a restarted stream against every transmitted bit. The chip may lock at another
+    // symbol than the model, so its first decisions can precede line 0 of bits.hex.
+    if (sent_bits > 0) begin
+      for (int i = 0; i < MAX_BITS; i++)
+        bits[i] = 4'hF;
+      $readmemh({folder, "/sent.hex"}, bits);
+      bit_count = sent_bits;
+    end
     note($sformatf("case %s: %0d bits, lock at sample %0d, enable mask %02h, %0d ring writes",
                    name, bit_count, lock_index, enable_mask, case_writes));
   endtask
@@ -1019,6 +1032,7 @@ module simrx_tb;
     if (enable_mask == ALL_ENABLED)
       fail("subset case enables every subcarrier");
     run_clean_fade("search_fade");
+    run_search_queue();
   endtask
 
   // Opposite Costas phases must show as two groups of the inverted flag
@@ -1032,6 +1046,7 @@ module simrx_tb;
       fail($sformatf("ppm: inverted mask %02h, so no two groups were combined in opposite phases", inverted));
     run_ppm_fast();
     run_lock_edge();
+    run_pilot();
   endtask
 
   // Check that the case holds what the fast run is for
@@ -1268,6 +1283,25 @@ module simrx_tb;
       restart_stream(name);
       check_from_rx_lock(name);
     end
+  endtask
+
+  // Every subcarrier locks within about one symbol once LOCK_LEVELS is written back to its reset
+  // value mid-stream, so the alignment searches of all but the reference run back to back
+  task automatic run_search_queue();
+    configure_from_power_on("search_queue");
+    restart_stream("search_queue");
+    fork
+      later_case_writes();
+    join_none
+    check_from_rx_lock("search_queue");
+  endtask
+
+  // A carrier component at the subcarrier's own frequency gives its strobes two unequal levels.
+  // The timing loop must stay balanced between the strobes that follow each level.
+  task automatic run_pilot();
+    configure_from_power_on("pilot");
+    restart_stream("pilot");
+    check_from_rx_lock("pilot");
   endtask
 
   // A subcarrier back from a fade takes over as the reference while its loop is still fresh
@@ -2002,6 +2036,8 @@ module simrx_tb;
       "search_fade":     run_clean_fade("search_fade");
       "lock_edge":       run_lock_edge();
       "takeover":        run_takeover();
+      "search_queue":    run_search_queue();
+      "pilot":           run_pilot();
       default:           fail({"unknown test ", test});
     endcase
     finish_test();

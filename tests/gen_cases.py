@@ -24,6 +24,7 @@ N = simrx_model.NUM_SUBCARRIERS
 FREQ = simrx_model.FREQ_DEFAULT
 ADDR_CONTROL = 0x01
 ADDR_AGC_DECAY = 0x04
+ADDR_LOCK_LEVELS = 0x06
 
 
 def control_word(sc_enable, agc_enable=1, manual_gain=16):
@@ -288,10 +289,10 @@ def case_search_fade(rng):
 LOCK_EDGE_MASK = 0x08
 LOCK_EDGE_SAMPLES = 25000
 LOCK_EDGE_RUNS = [
-    (990.0, 312.83, 208.0, 2.959, 100),
+    (1000.0, 163.3, -705.0, 0.085, 499),
     (990.0, 367.56, -969.0, 1.179, 101),
     (990.0, 116.13, -554.0, 4.58, 102),
-    (-990.0, 312.83, 208.0, 2.959, 103),
+    (-1000.0, 303.94, 245.0, 3.922, 173),
     (-990.0, 367.56, -969.0, 1.179, 104),
     (-990.0, 116.13, -554.0, 4.58, 105),
 ]
@@ -317,13 +318,13 @@ def case_lock_edge(rng, run):
                 fading=['rolloff 1', 'restart by rx_reset'], noise=CLEAN_NOISE, idle=LOCK_EDGE_IDLE)
 
 
-# Five clean subcarriers at -10.1 ppm. Subcarrier 0 fades out and back, and the reference
-# (subcarrier 1) goes off just after subcarrier 0 is aligned again, so that subcarrier 0 takes
-# over with its timing loop fresh from the lock-in.
+# Five clean subcarriers at -10.1 ppm. Subcarrier 0 is off for 200 us, and the reference
+# (subcarrier 1) goes off about 50 us after subcarrier 0 is aligned again, so that subcarrier 0
+# takes over while its timing loop is still settling from the return.
 TAKEOVER_PPM = -10.1
-TAKEOVER_SAMPLES = 40000
-TAKEOVER_FADE = (9500, 17000)
-TAKEOVER_REFERENCE_OFF = 26000
+TAKEOVER_SAMPLES = 54500
+TAKEOVER_FADE = (9500, 29500)
+TAKEOVER_REFERENCE_OFF = 40000
 TAKEOVER_IDLE = 13
 
 
@@ -352,6 +353,73 @@ def case_takeover(rng):
                 idle=TAKEOVER_IDLE)
 
 
+# Five clean subcarriers received from rx_reset with the lock-on level out of reach (511) until
+# sample QUEUE_RELEASE, when LOCK_LEVELS returns to its reset value. Every subcarrier has settled
+# by then and locks within about one symbol, so the alignment searches of the four that are not
+# the reference start back to back, with reference symbols between their starts.
+QUEUE_PPM = -10.0
+QUEUE_SAMPLES = 22000
+QUEUE_RELEASE = 11000
+QUEUE_IDLE = 13
+LOCK_ON_HELD = 511
+LOCK_ON_RESET = 160
+LOCK_OFF_RESET = 96
+
+
+def lock_levels(lock_on):
+    return (LOCK_OFF_RESET << 16) | lock_on
+
+
+def case_search_queue(rng):
+    samples = QUEUE_SAMPLES
+    mask = (1 << N) - 1
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, QUEUE_PPM))
+    delays = rng.uniform(0, 600, N)
+    offsets = rng.uniform(-1000, 1000, N)
+    phases = rng.uniform(0, 2 * math.pi, N)
+    lanes = lanes_for([CLEAN_AMPLITUDE] * N, delays, offsets, phases)
+    signal = stimulus.synthesize(samples, bits, lanes, ppm=QUEUE_PPM, noise_codes=CLEAN_NOISE, rng=rng,
+                                 rolloff=CLEAN_ROLLOFF)
+    config = simrx_model.Config(sc_enable=mask, agc_enable=False, manual_gain=16, lock_on=LOCK_ON_HELD)
+    writes = [(ADDR_CONTROL, control_word(mask, 0, 16), 0),
+              (ADDR_LOCK_LEVELS, lock_levels(LOCK_ON_HELD), 0),
+              (ADDR_LOCK_LEVELS, lock_levels(LOCK_ON_RESET), QUEUE_RELEASE)]
+    return dict(signal=signal, bits=bits, lanes=lanes, ppm=QUEUE_PPM, config=config, writes=writes,
+                fading=['rolloff 1', 'restart by rx_reset', 'lock_on %d until %d' % (LOCK_ON_HELD, QUEUE_RELEASE)],
+                noise=CLEAN_NOISE, idle=QUEUE_IDLE, release=QUEUE_RELEASE)
+
+
+# Subcarrier 1 alone with a carrier component at its own frequency, 0.55 times the data
+# amplitude and 165 degrees from the data carrier. Its strobes then take two unequal levels
+# (about +360 and -100 after normalization), and the timing loop must stay balanced between the
+# strobes that follow each level.
+PILOT_MASK = 0x02
+PILOT_PPM = -10.0
+PILOT_SAMPLES = 30000
+PILOT_RATIO = -0.55
+PILOT_PHASE_DEG = 15.0
+PILOT_IDLE = 13
+
+
+def case_pilot(rng):
+    samples = PILOT_SAMPLES
+    k = PILOT_MASK.bit_length() - 1
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, PILOT_PPM))
+    delay = float(rng.uniform(0, 600))
+    amplitudes = [CLEAN_AMPLITUDE if (PILOT_MASK >> j) & 1 else 0 for j in range(N)]
+    phase = math.radians(PILOT_PHASE_DEG)
+    lanes = lanes_for(amplitudes, [delay] * N, [0.0] * N, [phase] * N)
+    tone = (stimulus.carrier_frequency(FREQ[k], 0.0), PILOT_RATIO * CLEAN_AMPLITUDE)
+    signal = stimulus.synthesize(samples, bits, lanes, ppm=PILOT_PPM, noise_codes=CLEAN_NOISE, rng=rng,
+                                 tones=[tone], rolloff=CLEAN_ROLLOFF)
+    config = simrx_model.Config(sc_enable=PILOT_MASK, agc_enable=False, manual_gain=16)
+    return dict(signal=signal, bits=bits, lanes=lanes, ppm=PILOT_PPM, config=config,
+                writes=[(ADDR_CONTROL, control_word(PILOT_MASK, 0, 16), 0)],
+                fading=['rolloff 1', 'tone_hz %d amplitude %g' % (round(tone[0]), tone[1]),
+                        'restart by rx_reset'],
+                noise=CLEAN_NOISE, idle=PILOT_IDLE)
+
+
 CASE_BUILDERS = {
     'workload': (case_workload, 11),
     'subset': (case_subset, 12),
@@ -362,7 +430,9 @@ CASE_BUILDERS = {
     'ppm_fast': (case_ppm_fast, 17),
     'reference_fade': (case_reference_fade, 20),
     'search_fade': (case_search_fade, 39),
-    'takeover': (case_takeover, 41),
+    'takeover': (case_takeover, 73),
+    'search_queue': (case_search_queue, 7),
+    'pilot': (case_pilot, 1),
 }
 for run, entry in enumerate(LOCK_EDGE_RUNS):
     CASE_BUILDERS['lock_edge_%d' % run] = (functools.partial(case_lock_edge, run=run), entry[4])
@@ -526,6 +596,18 @@ def generate(name, verbose=True):
         return divide(total, weights)
 
     combiner_module.soft_decision = recording_divide
+
+    # Return the lock-on level to its reset value from the release sample on. The model runs
+    # one subcarrier after another over the whole signal, so set the level on every sample.
+    engine_sample = LoopEngine.sample
+    if 'release' in case:
+        release = case['release'] + case.get('idle', 0)
+
+        def releasing_sample(engine, index, sample_index, value_i, value_q):
+            engine.lock_on = LOCK_ON_RESET if sample_index >= release else config.lock_on
+            return engine_sample(engine, index, sample_index, value_i, value_q)
+
+        LoopEngine.sample = releasing_sample
     try:
         if 'outage' in case:
             result = run_with_outage(case['signal'], config, case['outage'])
@@ -536,6 +618,7 @@ def generate(name, verbose=True):
             result = simrx_model.run(case['signal'], config)
     finally:
         combiner_module.soft_decision = divide
+        LoopEngine.sample = engine_sample
     case['sums'] = sums if len(sums) == len(result.decisions) else None
     values, sent, first, inverted, errors = expected_stream(result, case['bits'])
     locked = lock_index(result, config.sc_enable)
@@ -549,6 +632,8 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
     write_hex(os.path.join(folder, 'signal.hex'), case['signal'], 4)
     write_hex(os.path.join(folder, 'bits.hex'), sent, 1)
     write_hex(os.path.join(folder, 'expected.hex'), values, 1)
+    if 'idle' in case:
+        write_hex(os.path.join(folder, 'sent.hex'), case['bits'], 1)
 
     decisions_after_lock = [d for d in result.decisions if locked is not None
                             and simrx_model.sample_of_cycle(d[2]) >= locked]
@@ -573,6 +658,8 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
     lines.append('lock_index %d' % (locked if locked is not None else -1))
     lines.append('decisions %d' % len(values))
     lines.append('first_bit %d' % first)
+    if 'idle' in case:
+        lines.append('sent_bits %d' % len(case['bits']))
     lines.append('model_inverted %d' % (1 if inverted else 0))
     lines.append('model_errors %d' % len(errors))
     lines.append('allowed_errors %d' % len(late_errors))
