@@ -80,12 +80,21 @@ module scan_shift_tb;
     // fill the streams
     longest = 0;
     for (int k = 0; k < 4; k++) begin
+      if (CHAIN_LENGTH[k] > longest) begin
+        longest = CHAIN_LENGTH[k];
+      end
+    end
+    total_cycles = 4 * longest;
+
+    // A shorter chain goes on shifting ones until the longest one ends, so the zero for rx_reset
+    // is placed by the last shift of all chains, not by the last shift of its own.
+    for (int k = 0; k < 4; k++) begin
       // Assign apart from the declaration: a variable of an initial block is static, and its initializer runs once
       int length;
       length = CHAIN_LENGTH[k];
-      stream[k] = new[4 * length];
+      stream[k] = new[total_cycles];
       lfsr = 32'hACE1_0000 + k;
-      for (int t = 0; t < 4 * length; t++) begin
+      for (int t = 0; t < total_cycles; t++) begin
         if (t < length) begin
           stream[k][t] = 1'b1;
         end else if (t < 2 * length) begin
@@ -94,14 +103,10 @@ module scan_shift_tb;
           lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
           stream[k][t] = lfsr[0];
         end else begin
-          stream[k][t] = !(k == CLEAR_CHAIN && t == 4 * length - 1 - CLEAR_POSITION);
+          stream[k][t] = !(k == CLEAR_CHAIN && t == total_cycles - 1 - CLEAR_POSITION);
         end
       end
-      if (length > longest) begin
-        longest = length;
-      end
     end
-    total_cycles = 4 * longest;
     $display("scan_shift: chain lengths %0d %0d %0d %0d, %0d shift cycles at %0.1f ns",
              CHAIN_LENGTH[0], CHAIN_LENGTH[1], CHAIN_LENGTH[2], CHAIN_LENGTH[3], total_cycles, SHIFT_PERIOD_NS);
 
