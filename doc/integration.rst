@@ -401,11 +401,13 @@ project's own constraints, in the ``constraints`` folder.
 Sign-off status
 ---------------
 
-Release 1.2 (commit 2b6ef7a) is signed off: the sign-off command passes on its closing run and its
-release run, and every own check passes (README, section Release 1.2). It replaces release 1.1
-(commit d77dcb1), and carries the fixes of three reception faults, every NCO update within 12
-cycles, antenna diodes, spare cells and a rebuilt clock tree. The views are written from the last
-routed database, and the figures that the sign-off runs give can change with each run.
+Release 1.3 (commit 6e6ba52) is signed off: the sign-off command passes on its closing run flow-11
+and its release run, and every own check passes, the scan shift simulation with the testbench of
+commit 484c909 (README, sections Closing runs and Release 1.3). It replaces release 1.2 (commit
+2b6ef7a) and changes the timing loop's acquisition and lock rules, so a subcarrier now locks later
+after reset, only with its strobes near the symbol centres (Ibisbill-SIMRX specification, section
+Loop engine). The views are written from the last routed database, and the figures that the sign-off
+runs give can change with each run.
 
 Spare cells
 -----------

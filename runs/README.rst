@@ -334,3 +334,36 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - 0 counted; SIGNOFF PASS (30 passed, lock and record included); release 1.2
      - as flow-10
      - ``r17_closing_run_flow10.rst``
+   * - flow-11-start
+     - e0c58f4 (``make signoff`` from a clean clone)
+     - clock tree, stopped when a review of the new loop rules changed the RTL
+     - +0.01 at detailed placement
+     - 0.00
+     - not judged
+     - not routed
+     - not run
+     - 73,817 at synthesis
+     - ``r18_timing_loop_lock_rules.rst``
+   * - flow-11
+     - dc5903e (``make signoff`` from a clean clone, locked limits beside it)
+     - filled GDS, views, whole sign-off, own checks, view check
+     - +0.162 / +0.162 (sign-off)
+     - 0.00
+     - +0.049 fast in shift, +0.057 fast in func and bist; +0.174 fast on the AGC gain paths into
+       core_div4
+     - 0 at global route
+     - 0 counted (811 Pad.fR inside pad cells not counted); SIGNOFF PASS (29 passed, lock
+       included); own checks pass but scan shift, which failed on a testbench fault and passes
+       with the testbench of 484c909
+     - 68,802 counted by sign-off, 60.08%
+     - ``r18_timing_loop_lock_rules.rst``
+   * - release-11
+     - 6e6ba52's configuration on flow-11's files (``signoff run --release``)
+     - release run of the sign-off command, with the new bench cases
+     - +0.162 / +0.162 (sign-off)
+     - 0.00
+     - +0.049 fast
+     - as flow-11
+     - 0 counted; SIGNOFF PASS (30 passed, lock and record included); mutants 27 of 30 and 16 of 20 with the new cases; release 1.3
+     - as flow-11
+     - ``r18_timing_loop_lock_rules.rst``

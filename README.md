@@ -8,32 +8,38 @@ the subcarriers in SRAM and combines them, weighted by SNR, into one 4-bit soft-
 140 MHz core clock as one flat level, `simrx` (top module `simrx_top`, core `simrx_core`), with five
 subcarriers, six SRAMs and a pad ring in the previous part's pinout.
 
-![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-10)](runs/simrx_plan.png)
+![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-11)](runs/simrx_plan.png)
 
-Release 1.2, commit 2b6ef7a, is the signed-off release. Its closing run flow-10, `make signoff`
-from a fresh clone of commit db27341, builds the full-size chip from RTL through scan, clock trees,
+Release 1.3, commit 6e6ba52, is the signed-off release. Its closing run flow-11, `make signoff`
+from a fresh clone of commit dc5903e, builds the full-size chip from RTL through scan, clock trees,
 routing, the ECO sessions, fill and a GDS with pad ring and seal ring, then runs the whole sign-off
-command, which gives `SIGNOFF PASS simrx: 28 passed; not applicable: lock, frozen, rebuilt, levels,
-faults, record` (no locked limits lay beside that clone). Every own check passes on flow-10's files
-(section Closing runs), and release run release-10, with the locked limits beside its clone, gives
-`SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Release
-1.2).
+command, which gives `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`. The own checks pass on flow-11's files except the scan shift simulation of that
+clone, whose testbench placed the zero for rx_reset by the wrong shift count, so `make signoff`
+exited 2. The corrected testbench (commit 484c909) passes on flow-11's netlist (section Closing
+runs). Release run release-11, the sign-off command's release run on flow-11's files from a fresh
+clone of 6e6ba52 with the locked limits beside it and the new bench cases, gives `SIGNOFF PASS
+simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Release 1.3).
 
-After release 1.2 the timing loop's acquisition and lock rules changed in the RTL (specification,
-sections Loop engine and Loop gains): the loop locks only with its strobes near the symbol centres,
-acquires at a quarter of the integral gain, moves strobes that sit on the transitions by half a
-symbol, and holds both integrators on detector inputs above 1.5 times the normalized amplitude. That
-RTL has no closing run yet, so the layout figures below are still those of release 1.2's RTL.
+Release 1.3 changes the timing loop's acquisition and lock rules (Ibisbill-SIMRX specification,
+sections Loop engine and Loop gains), because release 1.2's loop dropped or doubled a symbol in some
+lock-ins near the edges of the plus or minus 1,000 ppm tolerance and after fades. A subcarrier now
+locks only with its strobes near the symbol centres (a timing metric), with a weight and with no
+magnified detector input. Until it locks, its timing integrator takes a quarter of the increment and
+none while its lock metric is below the lock-off level, and strobes that sit on the transitions are
+moved half a symbol. Both integrators hold on detector inputs above 1.5 times the normalized
+amplitude (record `r18_timing_loop_lock_rules.rst`).
 
-Since release 1.1 (commit d77dcb1, run flow-7), three reception faults of the RTL have been fixed (a
-timing-loop windup that slipped symbols, a rejected search that took a clean subcarrier's alignment
-while the reference faded, and SC_STATUS of absent subcarriers read through the core), every NCO
-update has been brought within the 12-cycle carrier loop target, and the flow has gained antenna
-diodes at the SRAM inputs, spare cell groups, a clock tree built to a slew figure at every tree pin,
-repair passes on the ECO's routed wires, the fixes of flow-8's routing faults and its antenna gate,
-and a divided-clock hold repair after the ECO's driver repairs, which closes flow-9's hold miss
-(records `r15_release_1_2_hardening.rst`, `r16_reception_fixes_and_release_1_2.rst` and
-`r17_closing_run_flow10.rst`).
+Between release 1.1 (commit d77dcb1, run flow-7) and release 1.2, three reception faults of the
+RTL were fixed (a timing-loop windup that slipped symbols, a rejected search that took a clean
+subcarrier's alignment while the reference faded, and SC_STATUS of absent subcarriers read through
+the core), every NCO update was brought within the 12-cycle carrier loop target, and the flow gained
+antenna diodes at the SRAM inputs, spare cell groups, a clock tree built to a slew figure at every
+tree pin, repair passes on the ECO's routed wires, the fixes of flow-8's routing faults and its
+antenna gate, and a divided-clock hold repair after the ECO's driver repairs, which closes flow-9's
+hold miss (records `r15_release_1_2_hardening.rst`, `r16_reception_fixes_and_release_1_2.rst` and
+`r17_closing_run_flow10.rst`). The windup fix bounded the integrator but did not remove the slips,
+which release 1.3 mends.
 
 RTL freeze: die 3,428.64 x 1,814.40 um, core 2,688.48 x 1,073.52 um at (370.08, 370.44) um in the
 die, from the first synthesis's area at 52% starting utilization (Ibisbill-SIMRX specification,
@@ -44,81 +50,95 @@ the alignment search's counts a cycle later (the longest setup path, record `r10
 and record `r16_reception_fixes_and_release_1_2.rst` gives four more: the timing integrator is
 limited to the stated plus or minus 1,000 ppm tolerance and both loop integrators hold on limited
 samples, a rejected alignment search keeps the alignment, the ring answers SC_STATUS of absent
-subcarriers itself, and a strobe that follows a midpoint is issued behind it.
+subcarriers itself, and a strobe that follows a midpoint is issued behind it. Record
+`r18_timing_loop_lock_rules.rst` gives the last: the timing loop's acquisition and lock rules, after
+simulations showed symbols dropped and doubled within the timing tolerance.
 
 ## Targets and results
 
-Every figure below is from run flow-10, `make signoff` from a fresh clone of commit db27341, and its
-sign-off command (record `r17_closing_run_flow10.rst`), unless the row names another run. The own
-checks marked "beside flow-10" are the project's scripts run on flow-10's final database, GDS,
-netlist, parasitics and currents from a second clone of the same commit while flow-10's sign-off
-command ran; flow-10's own `make own-checks` and `make check-views` ran after it. The figures of
-flow-9 are in record `r16_reception_fixes_and_release_1_2.rst`, and those of release 1.1 in record
-`r14_final_run_and_antenna_trials.rst`.
+Every figure below is from run flow-11, `make signoff` from a fresh clone of commit dc5903e, and its
+sign-off command (record `r18_timing_loop_lock_rules.rst`), unless the row names another run. The
+own checks marked "beside flow-11" are the project's scripts run on flow-11's final database, GDS,
+netlist, parasitics and currents from a second clone (commits 802ebdb and 484c909, whose scripts
+equal dc5903e's but for the scan shift testbench) while flow-11's sign-off command ran; flow-11's
+own `make own-checks` and `make check-views` ran after it. Release run release-11 reran the bench,
+coverage, mutants and gate-level runs with the bench of the release commit, which holds the new
+lock-in and takeover cases. The figures of flow-10 are in record `r17_closing_run_flow10.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 (flow-10's bench group passes) | flow-10 |
-| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL (bench 17 of 17 items), with the fade-and-takeover and search-against-a-fading-reference cases judged against the transmitted bits and the ring run reading all 128 addresses; 24 of 24 on the netlists | flow-10 |
-| Line and branch coverage | 90% each | 98.5% lines, 97.3% branches | flow-10 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 (survivors 6, 12, 29 and 99, 100, 105, 109) | flow-10 |
-| Setup, slow corner, every mode | no negative slack | +0.159 ns, a register path (`u_reg_ring.u_core_side.config_loaded` into the loop engine's `stage_early`) | flow-10 |
-| Recovery and removal | no negative slack | recovery +0.589 ns at slow, removal +0.330 ns at fast | flow-10 |
-| Hold, every corner, every mode | no negative slack | +0.051 ns at fast in func, bist and shift (a scan link into the loop engine's state row); the AGC gain paths into the core_div4 output registers, which failed flow-9, read +0.289 ns at slow | flow-10 |
-| Slew and capacitance | Liberty limits | pass in every mode and corner (electrical 28 of 28 items); the 19 pad pins that face the board are judged by their delay tables' range | flow-10 |
-| Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | pass (clocks group, 33 of 33 items): clock-pin slew 129.6 ps at typical; port skew at most 0.137 ns in func and bist (ring_clk, limit 1.5 ns; core_clk 0.123 ns, limit 0.5 ns) and 0.734 ns in shift (limit 1.2 ns) | flow-10 |
-| Slew at every clock tree pin at typical, every mode (specification, section Tree pin slew) | 150 ps at register and SRAM clock pins, clock gate and mux inputs, the divided clock's source buffer and the out_clk pad input; 300 ps at buffer inputs | pass: register 0.130 ns, SRAM 0.040, clock gate input 0.047, mux input 0.063, divider buffer input 0.066, out_clk pad input 0.053, buffer input 0.233 | own checks beside flow-10 |
-| Parasitics of every loaded net | extracted and connected | pass at every corner | flow-10 |
-| Routing rules | no violation | pass: no short, violation or open | flow-10 |
-| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | pass: no gate over 200 (release 1.1 had 7, up to 257.5) | own checks beside flow-10 |
-| Carrier loop latency without contention, every NCO update | at most 12 core cycles | 11 cycles, second interpolants included; a strobe waits up to 3 cycles more behind another front end's sample | own checks beside flow-10 |
-| Static IR drop at 1.25 times peak, both workloads | 2% per rail | pass: functional 0.778%, BIST VDD 0.831% and VSS 0.841% (power 73.28 mW functional, 96.22 mW BIST, at 1.25 times peak) | flow-10 |
-| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | pass: worst segment at 86.5% of that derated limit, about 52% of the DC limit (functional VSS; functional VDD 61.7%, BIST VDD 40.1% and VSS 35.9% of the derated limit) | flow-10 |
-| Clock root and first-level trunks | twice minimum width | pass: 72 segments on 8 nets at 2.00 times minimum width or more, pin-access tapers widened except the one at the core_clk pad's pin | own checks beside flow-10 |
-| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 84,069 signal and clock nets (the bond pad terminals on TopMetal2 set aside as pad pins) | own checks beside flow-10 |
-| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 2,294 and 3 x 2,295 flops, 9,180 cycles | own checks beside flow-10 on flow-10's netlist |
-| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks beside flow-10 |
-| Pinout against the previous part | equal | all 63 pads in order and cell | own checks beside flow-10 |
-| Utilization | 52% start, at most 62% | 59.00% | own checks beside flow-10 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | own checks beside flow-10 |
-| Spare cells within reach of every row | 220 um Manhattan (specification, section Spare cells) | 98 groups; farthest row point 219.4 um away in the final database | spare item of the floorplan check (`scripts/check_floorplan.tcl`) on flow-10's final database |
-| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-10 |
-| DRC with density, LVS | clean | DRC clean (3 of 3 items, 863 KLayout rules with density; 811 Pad.fR markers inside the kit's pad cells not counted); LVS clean (24 of 24 items) | flow-10 |
-| Power, functional workload (slow corner) | input to IR and EM | 77.25 mW on the run test=workload (clock tree 22.4 mW, leakage 0.09 mW) | flow-10 |
-| Hand-off views read back | every pin and port agrees, every port constrained | pass: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func | flow-10 |
-| Cell count | about 32,000 (sign-off bar 96,000) | 68,080 cells, buffers and ties aside (73,169 from synthesis, 86,292 placed) | flow-10 |
+| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 (the bench group passes) | flow-11, release-11 |
+| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL (bench 17 of 17 items), with six lock-ins from rx_reset at +1000, +990, -1000 and -990 ppm, a fade-and-takeover at -10.1 ppm, back-to-back alignment searches and unequal strobe levels, each judged from rx_lock against every transmitted bit; 24 of 24 on the netlists | release-11 |
+| Line and branch coverage | 90% each | 98.7% lines, 97.4% branches | release-11 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 (survivors 6, 12, 29 and 99, 100, 105, 109); inside flow-11, with the bench of dc5903e, 26 of 30 and 15 of 20 (also 7 and 93) | release-11 |
+| Setup, slow corner, every mode | no negative slack | +0.162 ns, a register path (`u_reg_ring.u_core_side.cfg_sc_enable[1]` into the loop engine's `pending[0]`) | flow-11 |
+| Recovery and removal | no negative slack | recovery +1.082 ns at slow, removal +0.321 ns at fast | flow-11 |
+| Hold, every corner, every mode | no negative slack | +0.049 ns at fast in shift (scan_en into a loop engine register's scan enable), +0.057 ns at fast in func and bist (a scan link into a front end); the AGC gain paths into the core_div4 output registers read +0.504 ns at slow and +0.174 ns at fast | flow-11 |
+| Slew and capacitance | Liberty limits | pass in every mode and corner (electrical 28 of 28 items); the 19 pad pins that face the board are judged by their delay tables' range | flow-11 |
+| Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | pass (clocks group, 33 of 33 items): clock-pin slew 91.8 ps at typical; port skew at most 0.146 ns in func and bist (core_clk, limit 0.5 ns) and 0.829 ns in shift (limit 1.2 ns) | flow-11 |
+| Slew at every clock tree pin at typical, every mode (specification, section Tree pin slew) | 150 ps at register and SRAM clock pins, clock gate and mux inputs, the divided clock's source buffer and the out_clk pad input; 300 ps at buffer inputs | pass: register 0.092 ns, SRAM 0.040, clock gate input 0.086, mux input 0.080, divider buffer input 0.040, out_clk pad input 0.048, buffer input 0.231 | own checks beside flow-11 |
+| Parasitics of every loaded net | extracted and connected | pass at every corner | flow-11 |
+| Routing rules | no violation | pass: no short, violation or open | flow-11 |
+| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | pass: no gate over 200 | own checks beside flow-11 |
+| Carrier loop latency without contention, every NCO update | at most 12 core cycles | 11 cycles, second interpolants and swapped strobes included; an update waits up to 4 cycles more behind another front end's sample | own checks beside flow-11 |
+| Static IR drop at 1.25 times peak, both workloads | 2% per rail | pass: functional 0.786%, BIST VDD 1.462% and VSS 0.765% (power 73.76 mW functional, 96.79 mW BIST, at 1.25 times peak); the BIST VDD figure is the drop at one clock trunk buffer, `clkbuf_7_100_0_clock_trunk_net_regs` | flow-11 |
+| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | pass: worst segment at 85.0% of that derated limit, about 51% of the DC limit (functional VSS; functional VDD 72.5%, BIST VDD 53.3% and VSS 59.3% of the derated limit) | flow-11 |
+| Clock root and first-level trunks | twice minimum width | pass: 49 segments on 7 nets at twice minimum width or more, 1 pad pin access segment at the router's width | own checks beside flow-11 |
+| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 85,687 signal and clock nets (the bond pad terminals on TopMetal2 set aside as pad pins) | own checks beside flow-11 |
+| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 3 x 2,331 and 2,332 flops, 9,328 cycles (with the testbench of 484c909; the clone of dc5903e failed on its testbench fault) | own checks beside flow-11 on flow-11's netlist |
+| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks beside flow-11 |
+| Pinout against the previous part | equal | all 63 pads in order and cell | own checks beside flow-11 |
+| Utilization | 52% start, at most 62% | 60.08% | own checks beside flow-11 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | own checks beside flow-11 |
+| Spare cells within reach of every row | 220 um Manhattan (specification, section Spare cells) | 98 groups; farthest row point 219.4 um away in the final database | spare item of the floorplan check (`scripts/check_floorplan.tcl`) on flow-11's final database |
+| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-11 |
+| DRC with density, LVS | clean | DRC clean (3 of 3 items, with density; 811 Pad.fR markers inside the kit's pad cells not counted); LVS clean (24 of 24 items) | flow-11 |
+| Power, functional workload (slow corner) | input to IR and EM | 77.74 mW on the run test=workload (clock tree 22.6 mW, leakage 0.09 mW) | flow-11 |
+| Hand-off views read back | every pin and port agrees, every port constrained | pass: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func | flow-11 |
+| Cell count | about 32,000 (sign-off bar 96,000) | 68,802 cells, buffers and ties aside (73,952 from synthesis, 87,988 placed) | flow-11 |
 
 ## Closing runs
 
-Flow-10 is `make signoff` from a fresh clone of db27341 (8 threads). Its folder had no copy of the
-locked limits beside it, so its sign-off command could not compare `signoff/simrx.limits.toml`
-with them and gives lock as not applicable; release run release-10, with the locked limits beside
-its clone, compared them on the same files (section Release 1.2). Flow-10 took 3 hours 18 minutes
-from synthesis to the filled GDS, 3 minutes for the views, 96 minutes for the sign-off command and
-30 minutes for its own checks and view check after it (record `r17_closing_run_flow10.rst`).
+Flow-11 is `make signoff` from a fresh clone of dc5903e (8 threads), with a copy of the locked
+limits beside the clone. It took 2 hours 44 minutes from synthesis to the filled GDS, a few minutes
+for the views, 76 minutes for the sign-off command (drc 4,274 s) and 32 minutes for its own
+checks and view check after it (record `r18_timing_loop_lock_rules.rst`).
 
 | Run | Verdict |
 |---|---|
-| The sign-off command inside flow-10 (`-j 8 --record`) | `SIGNOFF PASS simrx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` |
-| Own checks beside flow-10, on its files | scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, loop latency and the stricter antenna deck pass; static IR and supply EM need the command's report and ran inside flow-10 |
-| Own checks and the view check inside flow-10 (`make own-checks`, `make check-views`, after the command) | `own checks failed: none` (the scripts above again, with static IR and supply EM), and `pass views: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func`; `make signoff` exited 0 |
+| The sign-off command inside flow-11 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (lock passes) |
+| Own checks beside flow-11, on its files | BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, loop latency and the stricter antenna deck pass; scan shift failed from the clone of 802ebdb on the testbench fault below and passes from 484c909 |
+| Own checks and the view check inside flow-11 (`make own-checks`, `make check-views`, after the command) | `own checks failed: scan-sim` (the testbench fault below; every other own check passes, static IR and supply EM among them), and `pass views: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func`; `make signoff` exited 2 on the scan shift failure |
 
-Flow-9's one miss, hold from the AGC gain registers into the output registers on core_div4 (up to
--0.4115 ns at slow), passes in flow-10 at +0.289 ns: the ECO repairs divided-clock hold again after
-its driver repairs (19 delay cells) and in each routed session, with the core_div4 hold exception
-lifted for that search alone. `signoff/pending` is absent.
+The scan shift testbench placed the zero that keeps rx_reset low after the shift by the shift
+count of its own chain. Flow-11's chains are 2,331, 2,331, 2,331 and 2,332 flops long with rx_reset
+in a chain of 2,331, which went on shifting ones for 4 cycles until the longest chain ended, so
+rx_reset was 1 when test_mode fell and the core, ADC and divided-clock domains reset. The shift
+itself was right on every chain. Commit 484c909 places the zero by the total shift count, and the
+check then passes on flow-11's netlist: `SCAN SHIFT PASS chains 4 lengths 2331 2331 2331 2332
+cycles 9328`. `signoff/pending` is absent.
 
 Weaknesses found and not failing:
 
-- The timing limit bounds the acquisition windup but does not remove it, and the carrier frequency
-  integrator keeps its full range with only the hold on limited samples, because the specification
-  states no carrier-offset tolerance. The hold also fires on noise peaks at low SNR, and in case
-  relock the bench's mid-run weight window no longer holds a weight of subcarrier 0.
+- Lock-on waits until the strobes lie near the symbol centres: up to 212 us after reset in the
+  model's 420 lock-ins (median 48 us), later than before. Data with few transitions lock later
+  still, since the timing metric scales with the transition rate, and the specification states no
+  line coding.
+- The proportional term's hold range of about 1,650 ppm is the sinusoidal S-curve's estimate. The
+  largest distance of the integrator from the transmitter's rate in the model runs is 1,444 ppm,
+  about 12% below it, and no proof bounds that distance.
+- The holds on detector inputs above 383 also fire on noise peaks at low SNR, which slows both
+  integrators there. The carrier frequency integrator keeps its full range, because the
+  specification states no carrier-offset tolerance.
+- The lock-in and takeover cases reach the reported slip on release 1.2's RTL only at the 13 idle
+  samples that the front ends take at their place in the chained runs. Moving them can lose that
+  demonstration. In takeover, release 1.2's slip comes 24 us before the stream ends. Control mutant
+  93 is caught with 5 bit errors.
+- The bench cases of the earlier reception faults (reference_fade, search_fade) were tuned to the
+  RTL before those fixes, and the bench does not check that their scenario is still reached now
+  that lock-on comes later. The reported stall at N = 8 and N = 8 runs are not in the bench.
 - A subcarrier whose alignment is wrong and whose own decisions fail stays aligned until it unlocks
   or a later search accepts.
-- The bench cases of the two reception faults were tuned to the RTL before the fixes, and the bench
-  does not check that the fault scenario is reached once the fixes change the loop's timing. The
-  reported stall at N = 8 and the N = 8 takeover runs are not in the bench.
 - The spare groups reach every row within 219.4 um in the final database, against the stated 220
   um, because legalization spreads a group by up to about 90 um.
 - Mutants that survive the all draw (6, 12 and 29) change no output in any traced run, and 12 is
@@ -131,14 +151,38 @@ Weaknesses found and not failing:
   tree pins, because the routed repairs split slow leaves behind buffers whose input wires are
   judged only once routed.
 - The floorplan check's utilization and scan items judge the placement database; on the final
-  database they fail (59.0% against the 52% start, and the scan_in ports drive delay cells, not scan
+  database they fail (60.1% against the 52% start, and the scan_in ports drive delay cells, not scan
   flops), so only its spare item is read there.
+- The static IR check's worst BIST drop on VDD, 1.462% at 1.25 times peak, sits at one clock trunk
+  buffer (`clkbuf_7_100_0_clock_trunk_net_regs`), while the VDD average and every VSS figure are
+  near flow-10's (0.831% and 0.841% there). The cause of that local drop was not looked into.
 - DRC notes the recommended rule Pad.fR inside the kit's pad cells, not counted.
 - The timing models in the views cover functional mode only.
 
+## Release 1.3
+
+Release 1.3 is commit 6e6ba52, and it is the signed-off release. It differs from dc5903e, the commit
+of closing run flow-11, in the bench (the lock-in, takeover, search_queue and pilot cases), the scan
+shift testbench, documents and `runs/signoff.csv`, which holds flow-11's figures. None of these
+changes the RTL, flow or constraints, so `make signoff` of a checkout of 6e6ba52 builds flow-11's
+layout again. It is supported by flow-11 (sections Targets and results, Closing runs) and by run
+release-11, the sign-off command's release run on flow-11's files from a fresh clone of 6e6ba52 with
+the locked limits beside it, which reran the bench, coverage, mutants and gate-level runs with the
+release commit's bench (36 minutes). Its record item compares the figures with the committed
+`runs/signoff.csv`.
+
+| Run | Verdict |
+|---|---|
+| The sign-off command inside flow-11 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` |
+| Own checks and the view check of flow-11 | all pass, scan shift with the testbench of 484c909 (section Closing runs) |
+| release-11, `signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-11's build/flow>` | `SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
+
+Against release 1.2 it carries the timing loop's new acquisition and lock rules. Commits after
+6e6ba52 change only run records and documents.
+
 ## Release 1.2
 
-Release 1.2 is commit 2b6ef7a, and it is the signed-off release. It differs from db27341, the
+Release 1.2 is commit 2b6ef7a; it was the signed-off release until release 1.3. It differs from db27341, the
 commit of closing run flow-10, only in `runs/signoff.csv`, which holds flow-10's figures. It is
 supported by flow-10 (sections Targets and results, Closing runs) and by run release-10, the
 sign-off command's release run on flow-10's files from a second fresh clone of 2b6ef7a with the
@@ -154,8 +198,9 @@ the committed `runs/signoff.csv`. `make signoff` of a checkout of 2b6ef7a builds
 
 Against release 1.1 it carries the three reception fixes, the loop latency within 11 cycles for
 every NCO update, no gate over 200 in the stricter antenna deck (release 1.1 had 7) and every clock
-tree pin within its slew figure (release 1.1 had 16 over). Commits after 2b6ef7a change only run
-records and documents.
+tree pin within its slew figure (release 1.1 had 16 over). Its timing loop drops or doubles a symbol
+in some lock-ins near the edges of the timing tolerance and after fades (record
+`r18_timing_loop_lock_rules.rst`).
 
 ## Release 1.1
 
