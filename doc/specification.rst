@@ -438,10 +438,8 @@ In 420 lock-ins of the reference model from reset (``tests/lock_in_model.py``), 
 minus 1,000, 990 and 500 ppm and at -10 ppm, with random data delays and carrier offsets within
 1 kHz, clean roll-off 1 signals and 600 us each, the integrator stayed within 24,233 (1,444 ppm) of
 the transmitter's rate from lock-on, no decision after lock-on was in error, and lock-on came within
-212 us (median 48 us). The same 420 lock-ins on the loop of release 1.2, which integrated every
-strobe at full gain and locked on the lock metric alone, left 22 runs with wrong decisions after
-lock-on. With a fade of 50 us or of 1 ms after 300 us, 20 lock-ins each at +990, -990 and -10 ppm
-gave no wrong decision before the fade or after the return.
+212 us (median 48 us). With a fade of 50 us or of 1 ms after 300 us, 20 lock-ins each at +990,
+-990 and -10 ppm gave no wrong decision before the fade or after the return.
 
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~

@@ -38,8 +38,7 @@ antenna diodes at the SRAM inputs, spare cell groups, a clock tree built to a sl
 tree pin, repair passes on the ECO's routed wires, the fixes of flow-8's routing faults and its
 antenna gate, and a divided-clock hold repair after the ECO's driver repairs, which closes flow-9's
 hold miss (records `r15_release_1_2_hardening.rst`, `r16_reception_fixes_and_release_1_2.rst` and
-`r17_closing_run_flow10.rst`). The windup fix bounded the integrator but did not remove the slips,
-which release 1.3 mends.
+`r17_closing_run_flow10.rst`).
 
 RTL freeze: die 3,428.64 x 1,814.40 um, core 2,688.48 x 1,073.52 um at (370.08, 370.44) um in the
 die, from the first synthesis's area at 52% starting utilization (Ibisbill-SIMRX specification,
