@@ -1046,7 +1046,10 @@ module simrx_tb;
       fail($sformatf("ppm: inverted mask %02h, so no two groups were combined in opposite phases", inverted));
     run_ppm_fast();
     run_lock_edge();
-    run_pilot();
+
+    // A carrier component at the subcarrier's own frequency gives its strobes two unequal
+    // levels, and the timing loop must stay balanced between the strobes that follow each
+    run_restarted("pilot");
   endtask
 
   // Check that the case holds what the fast run is for
@@ -1207,7 +1210,9 @@ module simrx_tb;
     wait_end_of_signal();
     check_bits("relock", lock_time, $realtime, allowed_errors, 1'b1, checked);
     run_clean_fade("reference_fade");
-    run_takeover();
+
+    // A subcarrier back from a fade takes over as the reference while its loop is still fresh
+    run_restarted("takeover");
   endtask
 
   // Clean subcarriers that fade out one at a time, the reference among them. Every decision
@@ -1296,19 +1301,11 @@ module simrx_tb;
     check_from_rx_lock("search_queue");
   endtask
 
-  // A carrier component at the subcarrier's own frequency gives its strobes two unequal levels.
-  // The timing loop must stay balanced between the strobes that follow each level.
-  task automatic run_pilot();
-    configure_from_power_on("pilot");
-    restart_stream("pilot");
-    check_from_rx_lock("pilot");
-  endtask
-
-  // A subcarrier back from a fade takes over as the reference while its loop is still fresh
-  task automatic run_takeover();
-    configure_from_power_on("takeover");
-    restart_stream("takeover");
-    check_from_rx_lock("takeover");
+  // Power on, restart reception and check one case from rx_lock on
+  task automatic run_restarted(input string name);
+    configure_from_power_on(name);
+    restart_stream(name);
+    check_from_rx_lock(name);
   endtask
 
   // Gain that the model holds at a sample
@@ -2035,9 +2032,9 @@ module simrx_tb;
       "reference_fade":  run_clean_fade("reference_fade");
       "search_fade":     run_clean_fade("search_fade");
       "lock_edge":       run_lock_edge();
-      "takeover":        run_takeover();
+      "takeover":        run_restarted("takeover");
       "search_queue":    run_search_queue();
-      "pilot":           run_pilot();
+      "pilot":           run_restarted("pilot");
       default:           fail({"unknown test ", test});
     endcase
     finish_test();

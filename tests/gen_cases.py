@@ -222,8 +222,8 @@ CLEAN_AMPLITUDE = 60
 CLEAN_NOISE = 1.0
 
 
-def clean_lanes(rng, samples, mask, off, shift=0):
-    """Lanes at the clean amplitude, each switched off over its list of (first, last) samples."""
+def off_envelopes(samples, off):
+    """Envelope of each subcarrier, 0 over its list of (first, last) samples and 1 elsewhere."""
     n = np.arange(samples)
     envelopes = []
     for k in range(N):
@@ -231,6 +231,22 @@ def clean_lanes(rng, samples, mask, off, shift=0):
         for first, last in off.get(k, []):
             envelope[(n >= first) & (n < last)] = 0.0
         envelopes.append(envelope)
+    return envelopes
+
+
+def random_clean_lanes(rng, samples, ppm, off=None):
+    """Bits and five clean lanes with random data delays, carrier offsets within 1 kHz and phases."""
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, ppm))
+    delays = rng.uniform(0, 600, N)
+    offsets = rng.uniform(-1000, 1000, N)
+    phases = rng.uniform(0, 2 * math.pi, N)
+    envelopes = off_envelopes(samples, off) if off else None
+    return bits, lanes_for([CLEAN_AMPLITUDE] * N, delays, offsets, phases, envelopes)
+
+
+def clean_lanes(rng, samples, mask, off, shift=0):
+    """Lanes at the clean amplitude, each switched off over its list of (first, last) samples."""
+    envelopes = off_envelopes(samples, off)
     amplitudes = [CLEAN_AMPLITUDE if (mask >> k) & 1 else 0 for k in range(N)]
     delays = [50 * d + shift for d in REFERENCE_FADE_SYMBOLS]
     return lanes_for(amplitudes, delays, REFERENCE_FADE_OFFSETS, rng.uniform(0, 2 * math.pi, N), envelopes)
@@ -331,19 +347,8 @@ TAKEOVER_IDLE = 13
 def case_takeover(rng):
     samples = TAKEOVER_SAMPLES
     mask = (1 << N) - 1
-    bits = rng.integers(0, 2, stimulus.bit_count(samples, TAKEOVER_PPM))
-    delays = rng.uniform(0, 600, N)
-    offsets = rng.uniform(-1000, 1000, N)
-    phases = rng.uniform(0, 2 * math.pi, N)
     off = {0: [TAKEOVER_FADE], 1: [(TAKEOVER_REFERENCE_OFF, samples)]}
-    n = np.arange(samples)
-    envelopes = []
-    for k in range(N):
-        envelope = np.ones(samples)
-        for first, last in off.get(k, []):
-            envelope[(n >= first) & (n < last)] = 0.0
-        envelopes.append(envelope)
-    lanes = lanes_for([CLEAN_AMPLITUDE] * N, delays, offsets, phases, envelopes)
+    bits, lanes = random_clean_lanes(rng, samples, TAKEOVER_PPM, off)
     signal = stimulus.synthesize(samples, bits, lanes, ppm=TAKEOVER_PPM, noise_codes=CLEAN_NOISE, rng=rng,
                                  rolloff=CLEAN_ROLLOFF)
     config = simrx_model.Config(sc_enable=mask, agc_enable=False, manual_gain=16)
@@ -362,22 +367,17 @@ QUEUE_SAMPLES = 22000
 QUEUE_RELEASE = 11000
 QUEUE_IDLE = 13
 LOCK_ON_HELD = 511
-LOCK_ON_RESET = 160
-LOCK_OFF_RESET = 96
+LOCK_ON_RESET = simrx_model.Config().lock_on
 
 
 def lock_levels(lock_on):
-    return (LOCK_OFF_RESET << 16) | lock_on
+    return (simrx_model.Config().lock_off << 16) | lock_on
 
 
 def case_search_queue(rng):
     samples = QUEUE_SAMPLES
     mask = (1 << N) - 1
-    bits = rng.integers(0, 2, stimulus.bit_count(samples, QUEUE_PPM))
-    delays = rng.uniform(0, 600, N)
-    offsets = rng.uniform(-1000, 1000, N)
-    phases = rng.uniform(0, 2 * math.pi, N)
-    lanes = lanes_for([CLEAN_AMPLITUDE] * N, delays, offsets, phases)
+    bits, lanes = random_clean_lanes(rng, samples, QUEUE_PPM)
     signal = stimulus.synthesize(samples, bits, lanes, ppm=QUEUE_PPM, noise_codes=CLEAN_NOISE, rng=rng,
                                  rolloff=CLEAN_ROLLOFF)
     config = simrx_model.Config(sc_enable=mask, agc_enable=False, manual_gain=16, lock_on=LOCK_ON_HELD)
