@@ -177,7 +177,8 @@ release commit's bench (36 minutes). Its record item compares the figures with t
 | release-11, `signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-11's build/flow>` | `SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
 
 Against release 1.2 it carries the timing loop's new acquisition and lock rules. Commits after
-6e6ba52 change only run records and documents.
+6e6ba52 change only run records and documents, and in b599e48 the bench's code, which generates
+every case folder byte for byte as before and passes 17 of 17 items (CI on b599e48: 4 passed).
 
 ## Release 1.2
 
