@@ -156,6 +156,11 @@ bench:
 mutants:
 	signoff run signoff/simrx.toml --only lock,design,bench,mutants --out build/signoff/mutants
 
+# Long fades of one subcarrier (30 ms) and of all (20 ms) on the RTL, outside the sign-off bench for their length
+.PHONY: long-fades
+long-fades:
+	scripts/long_fade_sim.sh build/long_fades
+
 # Continuous integration, the README's test command
 ci:
 	scripts/ci.sh

@@ -304,7 +304,8 @@ both detectors see unit amplitude, a fade moves neither loop's bandwidth.
 Every average (shift 5) in the engine keeps a sum S of 32 times its value. At each strobe S becomes
 S - (S >>> 5) + x for the new input x, and the average is S >>> 5, rounded toward minus infinity. An
 average that starts at 256 therefore starts with S = 8192. Note that this differs from updating the
-average itself by (x - average) >>> 5, which settles about 16 lower on a noisy input.
+average itself by (x - average) >>> 5, which settles about 16 lower on a noisy input. The one
+average with shift 7, the envelope deviation below, keeps S = 128 times its value in the same way.
 
 The Costas detector gives ec = sign(In) Qn at strobes. The carrier loop adds the phase step ec <<
 carrier_kp to the NCO once and adds ec >>> carrier_ki, with 8 fraction bits kept, to the frequency
@@ -331,6 +332,23 @@ average (shift 5) of \|In\| - \|In_mid\| at strobes, with In_mid the stored midp
 0 and is about +100 with the strobes on the symbol centres and negative with the strobes on the
 symbol transitions, which is the Gardner detector's unstable point.
 
+Two more estimates tell a subcarrier that has a signal from one that has only noise, at any carrier
+phase. The rotated lock metric R is an average (shift 5) of \|In + Qn\| - \|In - Qn\| at strobes,
+the lock metric of axes turned by 45 degrees, and it starts at 0. For a BPSK carrier at phase error
+p the lock metric and R follow cos 2p and sin 2p, with amplitudes of about 200 and 280 at the
+normalized amplitude (the first harmonics of \|cos p\| - \|sin p\| and \|cos p + sin p\| -
+\|cos p - sin p\|), so their magnitudes added, the coherence, stay near 200 or above while the
+carrier is held at any phase. While the carrier turns at an offset f, both turn at 2f, and the
+averages pass about 0.71 of that turn at f = 5 kHz, 0.64 at 6 kHz and 0.45 at 10 kHz, which leaves a
+coherence of about 140, 130 and 90. The envelope deviation E is an
+average (shift 7) of \| max(\|In\|, \|Qn\|) + min(\|In\|, \|Qn\|) / 2 - 256 \| at strobes, and it
+starts at 128. The envelope of a BPSK signal is nearly steady at the symbol centres at any carrier
+phase, and it takes two levels further off, so E is small with the strobes near the centres and
+large with them near the transitions. The envelope of noise is not steady. With noise alone
+(``tests/carrier_hold_model.py``, 30 ms at 0.3 to 40 codes), E averaged 198 to 236 for noise of 3
+codes or less, whose amplitude lies below the floor of 16 so that normalization leaves it well
+below 256, and 104 to 109 for 10 to 40 codes; the coherence averaged 11 to 40.
+
 An unlocked subcarrier becomes locked at a strobe after which the lock metric is at the lock-on
 level (160 at reset) or above and the timing metric at 32 or above, at which the weight (from the
 deviation before the strobe) is not 0, and at which no input of the timing integrator is above 383.
@@ -345,8 +363,33 @@ slowly move away, and at full gain the integrator would take that up as a false 
 carrier, as in a fade, the increments are noise whose rounding toward minus infinity would drift
 the integrator by about half a unit a strobe.
 
-An unlocked subcarrier whose lock metric after a strobe is at the lock-on level or above while its
-timing metric is at or below -32 has its strobes on the transitions. If that strobe sets no second
+The frequency correction of an unlocked subcarrier takes no increment at a strobe before which its
+lock metric is below the lock-off level, its envelope deviation is 80 or more and its coherence is
+below 128. That is a subcarrier without signal: in a fade, or before its signal first arrives, at
+any length. Its Costas output is then noise with a mean that comes from the front end's CIC output,
+shifted right by 6 and so rounded toward minus infinity, and that the normalization of a small
+amplitude magnifies: +4.2 a strobe with noise of 1 code (``tests/carrier_hold_model.py``). Taken into
+the correction, it would move the correction by 523 NCO steps (3.1 kHz) a millisecond, and without
+the mean the increments would still random-walk it, until the carrier of a returning signal lies
+beyond the loop's pull-in. Held, the correction keeps the value that it had when the signal went,
+and the subcarrier locks again on the returning signal as after reset. A
+subcarrier with a signal keeps its correction free: with the carrier held its lock metric is above
+the lock-off level, with the carrier turning its coherence is 128 or more up to about 6 kHz, and
+with the strobes near the symbol centres its envelope deviation is below 80 at any offset. Only a
+carrier that turns fast while the strobes are near a quarter symbol off waits for the timing loop
+to bring the strobes in. The phase step still acts while the correction holds.
+
+In the reference model (``tests/carrier_hold_model.py``), subcarrier 3 alone at 60 codes, +177 Hz
+and +983 ppm, off for 30 ms from 248.4 us, kept its correction within 3 NCO steps of its value at
+the fade with noise of 0.3 to 3 codes and within 7 steps with 10 codes, where no strobe of the fade
+took an increment, and locked again 23 to 43 us after the return. With 20 and 40 codes, 37 and 33
+of the 60,000 strobes of the fade reached a coherence of 128, and the correction moved by up to 79
+steps (0.5 kHz); the subcarrier locked again 24 and 56 us after the return. Noise of that level
+therefore still moves a held correction slowly, by a random walk of those strobes' increments.
+
+An unlocked subcarrier whose timing metric after a strobe is at or below -32 has its strobes on the
+transitions. The timing metric shows them at any carrier phase, since \|In\| and \|In_mid\| shrink
+together while the carrier turns, so the swap does not wait for the carrier. If that strobe sets no second
 interpolant of its pair, its timing metric restarts from 0 and its next interpolant is a strobe
 instead of a midpoint, which moves the strobes by half a symbol onto the symbol centres. Otherwise
 the swap waits for a later strobe. The swapped strobe works as any other, with the stored midpoint
@@ -432,13 +475,14 @@ tolerance the distance is 2,465 ppm, and any limit that still reaches 1,000 ppm 
   and by about a fifth with the strobes 0.1 symbol off, where the proportional term holds 1,000 ppm.
 * No increment is taken from a detector input above 383, so the magnified samples after a fade add
   nothing. A subcarrier that fades unlocks, and its integrator holds while the lock metric is below
-  the lock-off level, so it keeps the rate that it had before the fade.
+  the lock-off level, so it keeps the rate that it had before the fade. Its frequency correction
+  holds as well (Loop engine), so the carrier too is where it was when the signal returns.
 
 In 420 lock-ins of the reference model from reset (``tests/lock_in_model.py``), 60 each at plus and
 minus 1,000, 990 and 500 ppm and at -10 ppm, with random data delays and carrier offsets within
-1 kHz, clean roll-off 1 signals and 600 us each, the integrator stayed within 24,233 (1,444 ppm) of
+1 kHz, clean roll-off 1 signals and 600 us each, the integrator stayed within 25,164 (1,500 ppm) of
 the transmitter's rate from lock-on, no decision after lock-on was in error, and lock-on came within
-212 us (median 48 us). With a fade of 50 us or of 1 ms after 300 us, 20 lock-ins each at +990,
+184 us (median 42 us). With a fade of 50 us or of 1 ms after 300 us, 20 lock-ins each at +990,
 -990 and -10 ppm gave no wrong decision before the fade or after the return.
 
 Carrier loop latency
@@ -1521,6 +1565,27 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
        programmed frequency
    * - test=test_mode
      - the test clock muxes, the reset bypass and the rx_reset mask
+
+Two more runs of the same testbench sit outside the sign-off bench, whose runs must stay short
+because they are repeated at gate level and for mutants. ``make long-fades`` (also a step of
+``make ci``) runs them on the RTL with ``scripts/long_fade_sim.sh``:
+
+.. list-table:: Long-fade runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - test=long_fade_one
+     - subcarrier 3 alone at 60 codes, +177 Hz and +983 ppm with 1 code of noise, restarted by
+       rx_reset; its signal goes off for 30 ms from 248.4 us, and the ADC source plays noise alone
+       for the span. rx_lock must rise within 250 us of the start, fall in the fade and rise again
+       within 250 us of the return, and every decision before the fade and from the new rx_lock on
+       must be the transmitted bit at one offset
+   * - test=long_fade_all
+     - all five subcarriers with that signal, random data delays of up to 12 symbols and carrier
+       offsets within 1 kHz at +21.6 ppm, all off for 20 ms from 225.9 us, judged in the same way,
+       and every subcarrier locked and aligned again before the stream ends
 
 The RTL carries assertions that no two front ends deliver in one cycle, that a subcarrier has at
 most two interpolants in the pipeline, that a midpoint's write-back agrees with the strobe set

@@ -16,6 +16,14 @@ ACQUIRE_SHIFT = 2
 HANG_LEVEL = -32
 AMPLITUDE_RESET = 8192
 DEVIATION_RESET = 8192
+# Average (shift 7) of the normalized envelope's distance from 256 at strobes, and the level at or
+# above which it shows no steady envelope
+ENVELOPE_SHIFT = 7
+ENVELOPE_RESET = 128 << ENVELOPE_SHIFT
+QUIET_LEVEL = 80
+# Level of the sum of the magnitudes of the lock metric and the rotated lock metric below which
+# the carrier shows no coherence
+COHERENCE_LEVEL = 128
 
 RECIPROCAL = [int(65536 / (129 + 2 * j) + 0.5) for j in range(64)]
 
@@ -79,6 +87,8 @@ class Subcarrier:
         self.carrier_integrator = 0
         self.amplitude = AMPLITUDE_RESET
         self.deviation = DEVIATION_RESET
+        self.envelope = ENVELOPE_RESET
+        self.rotated_metric = 0
         self.lock_metric = 0
         self.timing_metric = 0
         self.locked = False
@@ -141,9 +151,14 @@ class LoopEngine:
             return mu + ONE + step_integral
         st.strobe_next = False
 
-        # run the Costas detector and the carrier loop, integrating only samples within the limit
+        # run the Costas detector and the carrier loop, integrating only samples within the limit,
+        # and holding the frequency correction of an unlocked subcarrier whose lock metric is below
+        # the lock-off level and whose envelope is not steady
         carrier_error = -norm_q if norm_i < 0 else norm_q
-        carrier_increment = 0 if large(norm_i) or large(norm_q) else (carrier_error << 8) >> self.carrier_ki
+        below_off = not st.locked and (st.lock_metric >> EMA_SHIFT) < self.lock_off
+        coherence = abs(st.lock_metric >> EMA_SHIFT) + abs(st.rotated_metric >> EMA_SHIFT)
+        quiet = below_off and (st.envelope >> ENVELOPE_SHIFT) >= QUIET_LEVEL and coherence < COHERENCE_LEVEL
+        carrier_increment = 0 if large(norm_i) or large(norm_q) or quiet else (carrier_error << 8) >> self.carrier_ki
         st.carrier_integrator = clamp(st.carrier_integrator + carrier_increment, -(1 << 31), (1 << 31) - 1)
         phase_step = wrap(carrier_error << self.carrier_kp, 24)
         delay = SECOND_UPDATE_DELAY if second else FIRST_UPDATE_DELAY
@@ -157,7 +172,7 @@ class LoopEngine:
         shift = self.timing_ki + (0 if st.locked else ACQUIRE_SHIFT)
         increment = clamp((gardner << 8) >> shift, -(1 << 21), (1 << 21) - 1)
         inputs_large = large(st.mid_i) or large(st.strobe_i) or large(norm_i)
-        if inputs_large or (not st.locked and (st.lock_metric >> EMA_SHIFT) < self.lock_off):
+        if inputs_large or below_off:
             increment = 0
         st.timing_integrator = clamp(st.timing_integrator + increment, -TIMING_LIMIT, TIMING_LIMIT)
         st.strobe_i = norm_i
@@ -166,7 +181,10 @@ class LoopEngine:
         weight = weight_of(st.deviation)
         st.amplitude = st.amplitude - (st.amplitude >> EMA_SHIFT) + magnitude(value_i, value_q)
         st.deviation = st.deviation - (st.deviation >> EMA_SHIFT) + abs(abs(norm_i) - 256)
+        st.envelope = st.envelope - (st.envelope >> ENVELOPE_SHIFT) + abs(magnitude(norm_i, norm_q) - 256)
         st.lock_metric = st.lock_metric - (st.lock_metric >> EMA_SHIFT) + abs(norm_i) - abs(norm_q)
+        st.rotated_metric = (st.rotated_metric - (st.rotated_metric >> EMA_SHIFT)
+                             + abs(norm_i + norm_q) - abs(norm_i - norm_q))
         st.timing_metric = st.timing_metric - (st.timing_metric >> EMA_SHIFT) + abs(norm_i) - abs(st.mid_i)
         level = st.lock_metric >> EMA_SHIFT
         timing_level = st.timing_metric >> EMA_SHIFT
@@ -178,7 +196,7 @@ class LoopEngine:
 
             # move the strobes half a symbol when they sit on the transitions, unless a second
             # interpolant of the same pair follows
-            if level >= self.lock_on and timing_level <= HANG_LEVEL and (second or mu_next >= ONE):
+            if timing_level <= HANG_LEVEL and (second or mu_next >= ONE):
                 st.strobe_next = True
                 st.timing_metric = 0
 

@@ -45,7 +45,9 @@ module loop_engine
   logic signed [31:0] row_carrier_integrator [N];
   logic [16:0]        row_amplitude [N];
   logic [13:0]        row_deviation [N];
+  logic [16:0]        row_envelope [N];
   logic signed [15:0] row_lock_metric [N];
+  logic signed [16:0] row_rotated_metric [N];
   logic signed [15:0] row_timing_metric [N];
   logic signed [9:0]  row_strobe_i [N];
   logic signed [9:0]  row_mid_i [N];
@@ -317,7 +319,16 @@ module loop_engine
   logic [9:0]         abs_norm_q;
   logic signed [10:0] deviation_offset;
   logic [8:0]         deviation_sample;
+  logic [9:0]         envelope_large;
+  logic [9:0]         envelope_small;
+  logic signed [11:0] envelope_offset;
+  logic [9:0]         envelope_sample;
   logic signed [10:0] lock_sample;
+  logic signed [10:0] diagonal_sum;
+  logic signed [10:0] diagonal_difference;
+  logic [10:0]        abs_diagonal_sum;
+  logic [10:0]        abs_diagonal_difference;
+  logic signed [11:0] rotated_sample;
   logic [9:0]         abs_mid_i;
   logic signed [10:0] timing_sample;
   logic               behind_7;
@@ -333,6 +344,19 @@ module loop_engine
   assign deviation_offset = signed'({1'b0, abs_norm_i}) - 11'sd256;
   assign deviation_sample = deviation_offset[10] ? 9'(-deviation_offset) : 9'(deviation_offset);
   assign lock_sample = signed'({1'b0, abs_norm_i}) - signed'({1'b0, abs_norm_q});
+
+  // envelope max(|In|, |Qn|) + min(|In|, |Qn|) / 2 and its distance from 256
+  assign envelope_large = (abs_norm_i >= abs_norm_q) ? abs_norm_i : abs_norm_q;
+  assign envelope_small = (abs_norm_i >= abs_norm_q) ? abs_norm_q : abs_norm_i;
+  assign envelope_offset = signed'({2'b0, envelope_large}) + signed'({3'b0, envelope_small[9:1]}) - 12'sd256;
+  assign envelope_sample = envelope_offset[11] ? 10'(-envelope_offset) : 10'(envelope_offset);
+
+  // |In + Qn| - |In - Qn|, the lock sample of axes turned by 45 degrees
+  assign diagonal_sum = 11'(s6_norm_i) + 11'(s6_norm_q);
+  assign diagonal_difference = 11'(s6_norm_i) - 11'(s6_norm_q);
+  assign abs_diagonal_sum = diagonal_sum[10] ? 11'(-12'(diagonal_sum)) : 11'(diagonal_sum);
+  assign abs_diagonal_difference = diagonal_difference[10] ? 11'(-12'(diagonal_difference)) : 11'(diagonal_difference);
+  assign rotated_sample = signed'({1'b0, abs_diagonal_sum}) - signed'({1'b0, abs_diagonal_difference});
   assign abs_mid_i = mid_read[9] ? 10'(-11'(mid_read)) : 10'(mid_read);
   assign timing_sample = signed'({1'b0, abs_norm_i}) - signed'({1'b0, abs_mid_i});
 
@@ -352,6 +376,10 @@ module loop_engine
   logic [16:0]        s7_amplitude;
   logic [13:0]        s7_deviation;
   logic signed [15:0] s7_lock_metric;
+  logic [16:0]        s7_envelope;
+  logic [9:0]         s7_envelope_sample;
+  logic signed [16:0] s7_rotated_metric;
+  logic signed [11:0] s7_rotated_sample;
   logic [16:0]        s7_mu;
   logic signed [12:0] s7_timing_step_trim;
   logic signed [10:0] s7_costas_error;
@@ -371,6 +399,10 @@ module loop_engine
       s7_amplitude <= '0;
       s7_deviation <= '0;
       s7_lock_metric <= '0;
+      s7_envelope <= '0;
+      s7_envelope_sample <= '0;
+      s7_rotated_metric <= '0;
+      s7_rotated_sample <= '0;
       s7_mu <= '0;
       s7_timing_step_trim <= '0;
       s7_costas_error <= '0;
@@ -388,6 +420,10 @@ module loop_engine
       s7_amplitude <= row_amplitude[stage_index[6]];
       s7_deviation <= row_deviation[stage_index[6]];
       s7_lock_metric <= row_lock_metric[stage_index[6]];
+      s7_envelope <= row_envelope[stage_index[6]];
+      s7_envelope_sample <= envelope_sample;
+      s7_rotated_metric <= row_rotated_metric[stage_index[6]];
+      s7_rotated_sample <= rotated_sample;
       s7_mu <= mu_read;
       s7_timing_step_trim <= 13'(row_timing_integrator[stage_index[6]] >>> 8);
       s7_costas_error <= costas_error;
@@ -409,6 +445,15 @@ module loop_engine
   logic [16:0]        amplitude_next;
   logic [13:0]        deviation_next;
   logic signed [15:0] lock_metric_next;
+  logic [16:0]        envelope_next;
+  logic signed [16:0] rotated_metric_next;
+  logic signed [10:0] s7_lock_level;
+  logic signed [11:0] s7_rotated_level;
+  logic [10:0]        abs_lock_level;
+  logic [11:0]        abs_rotated_level;
+  logic [12:0]        coherence;
+  logic               below_off;
+  logic               carrier_quiet;
   logic signed [15:0] timing_metric_next;
   logic [7:0]         weight_before;
   logic signed [18:0] mu_base;
@@ -417,7 +462,22 @@ module loop_engine
   logic [4:0]         integral_shift;
 
   assign gardner_product = s7_mid_i * s7_gardner_difference;
-  assign carrier_increment = s7_carrier_hold ? 19'sd0 : ((19'(s7_costas_error) <<< 8) >>> carrier_ki);
+  // An unlocked subcarrier whose lock metric before the strobe is below the lock-off level
+  assign s7_lock_level = s7_lock_metric[15:5];
+  assign s7_rotated_level = s7_rotated_metric[16:5];
+  assign below_off = !locked[stage_index[7]] && (s7_lock_level < signed'({2'b0, lock_off}));
+
+  // The carrier's coherence: the magnitudes of the lock metric and of the rotated lock metric added,
+  // which a BPSK carrier keeps at any phase and a noise input does not reach
+  assign abs_lock_level = s7_lock_level[10] ? 11'(-12'(s7_lock_level)) : 11'(s7_lock_level);
+  assign abs_rotated_level = s7_rotated_level[11] ? 12'(-13'(s7_rotated_level)) : 12'(s7_rotated_level);
+  assign coherence = 13'(abs_lock_level) + 13'(abs_rotated_level);
+
+  // Hold the frequency correction of such a subcarrier while it shows neither a steady envelope
+  // nor a coherent carrier. Noise alone shows neither, and the detector output would take the front
+  // end's rounding bias and a random walk into the correction.
+  assign carrier_quiet = below_off && (s7_envelope[16:7] >= 10'd80) && (coherence < 13'd128);
+  assign carrier_increment = (s7_carrier_hold || carrier_quiet) ? 19'sd0 : ((19'(s7_costas_error) <<< 8) >>> carrier_ki);
   assign inputs_large = s7_timing_hold || (s7_mid_i > 10'sd383) || (s7_mid_i < -10'sd383);
   assign phase_step = 24'(s7_costas_error) << carrier_kp;
 
@@ -429,12 +489,13 @@ module loop_engine
   // Hold the timing integrator of an unlocked subcarrier while its lock metric is below the
   // lock-off level. The detector then sees noise or an unsettled carrier, and the increments'
   // rounding toward minus infinity would drift the integrator through a long fade.
-  assign timing_hold = inputs_large
-                       || (!locked[stage_index[7]] && (s7_lock_metric[15:5] < signed'({2'b0, lock_off})));
+  assign timing_hold = inputs_large || below_off;
 
   assign amplitude_next = s7_amplitude - (s7_amplitude >> 5) + 17'(s7_magnitude);
   assign deviation_next = s7_deviation - (s7_deviation >> 5) + 14'(s7_deviation_sample);
   assign lock_metric_next = s7_lock_metric - (s7_lock_metric >>> 5) + 16'(s7_lock_sample);
+  assign envelope_next = s7_envelope - (s7_envelope >> 7) + 17'(s7_envelope_sample);
+  assign rotated_metric_next = s7_rotated_metric - (s7_rotated_metric >>> 5) + 17'(s7_rotated_sample);
   assign timing_metric_next = s7_timing_metric - (s7_timing_metric >>> 5) + 16'(s7_timing_sample);
 
   loop_weight u_weight_before (.deviation(s7_deviation), .weight(weight_before));
@@ -449,6 +510,8 @@ module loop_engine
   logic [16:0]        s8_amplitude;
   logic [13:0]        s8_deviation;
   logic signed [15:0] s8_lock_metric;
+  logic [16:0]        s8_envelope;
+  logic signed [16:0] s8_rotated_metric;
   logic signed [15:0] s8_timing_metric;
   logic [7:0]         s8_weight;
   logic signed [18:0] s8_mu_base;
@@ -467,6 +530,8 @@ module loop_engine
       s8_amplitude <= '0;
       s8_deviation <= '0;
       s8_lock_metric <= '0;
+      s8_envelope <= '0;
+      s8_rotated_metric <= '0;
       s8_timing_metric <= '0;
       s8_weight <= '0;
       s8_mu_base <= '0;
@@ -483,6 +548,8 @@ module loop_engine
       s8_amplitude <= amplitude_next;
       s8_deviation <= deviation_next;
       s8_lock_metric <= lock_metric_next;
+      s8_envelope <= envelope_next;
+      s8_rotated_metric <= rotated_metric_next;
       s8_timing_metric <= timing_metric_next;
       s8_weight <= weight_before;
       s8_mu_base <= mu_base;
@@ -549,9 +616,9 @@ module loop_engine
 
   // Swap strobes and midpoints of an unlocked subcarrier whose strobes sit on the transitions.
   // The loop would leave that unstable point only slowly, so the next interpolant becomes a
-  // strobe and the timing metric starts again from zero.
-  assign flip = stage_strobe[8] && !stage_skip[8] && !s8_locked
-                && (lock_level >= signed'({2'b0, lock_on})) && (timing_level <= -11'sd32);
+  // strobe and the timing metric starts again from zero. The timing metric shows the transitions
+  // at any carrier phase, so the swap does not wait for the carrier.
+  assign flip = stage_strobe[8] && !stage_skip[8] && !s8_locked && (timing_level <= -11'sd32);
   assign output_valid = stage_valid[8] && stage_strobe[8] && !stage_skip[8] && active[stage_index[8]];
 
   logic signed [9:0]  s9_norm_i;
@@ -561,6 +628,8 @@ module loop_engine
   logic [16:0]        s9_amplitude;
   logic [13:0]        s9_deviation;
   logic signed [15:0] s9_lock_metric;
+  logic [16:0]        s9_envelope;
+  logic signed [16:0] s9_rotated_metric;
   logic signed [15:0] s9_timing_metric;
   logic               s9_lock;
   logic               s9_flip;
@@ -576,6 +645,8 @@ module loop_engine
       s9_amplitude <= '0;
       s9_deviation <= '0;
       s9_lock_metric <= '0;
+      s9_envelope <= '0;
+      s9_rotated_metric <= '0;
       s9_timing_metric <= '0;
       s9_lock <= 1'b0;
       s9_flip <= 1'b0;
@@ -591,6 +662,8 @@ module loop_engine
       s9_amplitude <= s8_amplitude;
       s9_deviation <= s8_deviation;
       s9_lock_metric <= s8_lock_metric;
+      s9_envelope <= s8_envelope;
+      s9_rotated_metric <= s8_rotated_metric;
       s9_timing_metric <= s8_timing_metric;
       s9_lock <= lock_next;
       s9_flip <= flip;
@@ -688,7 +761,9 @@ module loop_engine
       .next_carrier_integrator (s9_carrier),
       .next_amplitude          (s9_amplitude),
       .next_deviation          (s9_deviation),
+      .next_envelope           (s9_envelope),
       .next_lock_metric        (s9_lock_metric),
+      .next_rotated_metric     (s9_rotated_metric),
       .next_timing_metric      (timing_metric_written),
       .next_normalized         (s9_norm_i),
       .previous_i              (row_previous_i[k]),
@@ -701,7 +776,9 @@ module loop_engine
       .carrier_integrator      (row_carrier_integrator[k]),
       .amplitude               (row_amplitude[k]),
       .deviation               (row_deviation[k]),
+      .envelope                (row_envelope[k]),
       .lock_metric             (row_lock_metric[k]),
+      .rotated_metric          (row_rotated_metric[k]),
       .timing_metric           (row_timing_metric[k]),
       .strobe_i                (row_strobe_i[k]),
       .mid_i                   (row_mid_i[k])

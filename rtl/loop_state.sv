@@ -17,7 +17,9 @@ module loop_state (
   input  logic signed [31:0] next_carrier_integrator,
   input  logic [16:0]        next_amplitude,
   input  logic [13:0]        next_deviation,
+  input  logic [16:0]        next_envelope,
   input  logic signed [15:0] next_lock_metric,
+  input  logic signed [16:0] next_rotated_metric,
   input  logic signed [15:0] next_timing_metric,
   input  logic signed [9:0]  next_normalized,
   output logic signed [11:0] previous_i,
@@ -30,7 +32,9 @@ module loop_state (
   output logic signed [31:0] carrier_integrator,
   output logic [16:0]        amplitude,
   output logic [13:0]        deviation,
+  output logic [16:0]        envelope,
   output logic signed [15:0] lock_metric,
+  output logic signed [16:0] rotated_metric,
   output logic signed [15:0] timing_metric,
   output logic signed [9:0]  strobe_i,
   output logic signed [9:0]  mid_i
@@ -97,7 +101,9 @@ module loop_state (
       carrier_integrator <= '0;
       amplitude <= 17'd8192;
       deviation <= 14'd8192;
+      envelope <= 17'd16384;
       lock_metric <= '0;
+      rotated_metric <= '0;
       timing_metric <= '0;
       strobe_i <= '0;
     end else if (clear) begin
@@ -105,7 +111,9 @@ module loop_state (
       carrier_integrator <= '0;
       amplitude <= 17'd8192;
       deviation <= 14'd8192;
+      envelope <= 17'd16384;
       lock_metric <= '0;
+      rotated_metric <= '0;
       timing_metric <= '0;
       strobe_i <= '0;
     end else begin
@@ -113,7 +121,9 @@ module loop_state (
       carrier_integrator <= next_carrier_integrator;
       amplitude <= next_amplitude;
       deviation <= next_deviation;
+      envelope <= next_envelope;
       lock_metric <= next_lock_metric;
+      rotated_metric <= next_rotated_metric;
       timing_metric <= next_timing_metric;
       strobe_i <= next_normalized;
     end

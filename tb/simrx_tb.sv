@@ -171,6 +171,7 @@ module simrx_tb;
   int         surge_index;
   int         attack_done_index;
   int         relock_index;
+  int         return_rx_lock_index;
   real        carrier_offset_hz [8];
   int         fade_subcarrier;
   int         fade_start;
@@ -212,6 +213,9 @@ module simrx_tb;
   int         match_offset;
   int         match_polarity;
   bit         match_found;
+
+  // Turns of the stream found by the last check_sequence
+  int         sequence_turns;
 
   // Register state that the bench keeps in step with the chip
   logic [31:0] control_value;
@@ -409,6 +413,14 @@ module simrx_tb;
     bist_fail_seen = bist_fail;
   end
 
+  // Count the rises of rx_lock at the pad
+  int rx_lock_rises;
+
+  initial rx_lock_rises = 0;
+
+  always @(posedge rx_lock)
+    rx_lock_rises = rx_lock_rises + 1;
+
   // Read the case folder
   task automatic load_case(input string name);
     string folder;
@@ -439,6 +451,7 @@ module simrx_tb;
     surge_index = 0;
     attack_done_index = 0;
     relock_index = 0;
+    return_rx_lock_index = 0;
     fade_subcarrier = 0;
     fade_start = 0;
     fade_end = 0;
@@ -482,6 +495,10 @@ module simrx_tb;
         carrier_offset_hz[address & 7] = value;
       else if (key == "relock_index" && $sscanf(line, "%s %d", key, value) == 2)
         relock_index = value;
+      else if (key == "return_rx_lock_index" && $sscanf(line, "%s %d", key, value) == 2)
+        return_rx_lock_index = value;
+      else if (key == "noise_span" && $sscanf(line, "%s %d %d %d", key, sample, value, data) == 4)
+        adc.insert_noise(sample, value, data);
       else if (key == "fading" && $sscanf(line, "fading fade_%d off from %d to %d", value, sample, data) == 3) begin
         fade_subcarrier = value;
         fade_start = sample;
@@ -735,6 +752,7 @@ module simrx_tb;
         bit_errors = bit_errors + 1;
       end
     end
+    sequence_turns = turns;
     note($sformatf("%s: decisions %0d to %0d against the transmitted bits: %0d jumps, %0d turns, %0d bit errors (allowed %0d)",
                    what, match_start, last - 1, jumps, turns, bit_errors, allowed));
     if (bit_errors > allowed)
@@ -1306,6 +1324,145 @@ module simrx_tb;
     configure_from_power_on(name);
     restart_stream(name);
     check_from_rx_lock(name);
+  endtask
+
+  // Check every decision between two times against the transmitted bits at one offset, with no
+  // jump, turn or error. The decisions ahead of the first matching window are held to its offset.
+  task automatic check_every_decision(input string what, input realtime from, input realtime to_time);
+    int first;
+    int line;
+    int wrong;
+
+    check_sequence(what, from, to_time, 0);
+    if (!match_found)
+      return;
+    first = monitor.first_since(from);
+    line = match_offset - match_start;
+    wrong = 0;
+    for (int j = first; j < match_start; j++)
+      if (line + j < 0 || (monitor.soft_log[j][3] ^ match_polarity[0]) != bits[line + j][0])
+        wrong = wrong + 1;
+    if (match_start > first)
+      note($sformatf("%s: %0d decisions ahead of the first match, %0d of them not the transmitted bit",
+                     what, match_start - first, wrong));
+    if (wrong > 0)
+      fail($sformatf("%s: %0d decisions after rx_lock differ from the transmitted bits ahead of the first match",
+                     what, wrong));
+    if (sequence_turns > 0)
+      fail($sformatf("%s: the stream turns over %0d times", what, sequence_turns));
+  endtask
+
+  // Show the carrier frequency correction of every enabled subcarrier against its offset
+  task automatic report_corrections(input string what);
+    logic [31:0] sc_status;
+    int correction;
+    int expected_correction;
+
+    for (int k = 0; k < N; k++) begin
+      if (!enable_mask[k])
+        continue;
+      ring.read(ADDR_SC_STATUS + 7'(k), sc_status);
+      correction = int'($signed(sc_status[31:16]));
+      expected_correction = int'($floor(carrier_offset_hz[k] * 16777216.0 / 100.0e6 / 256.0));
+      note($sformatf("%s: SC_STATUS_%0d %08h, frequency correction %0d (%0.1f kHz), expected %0d",
+                     what, k, sc_status, correction, correction * 256.0 * 100.0e3 / 16777216.0,
+                     expected_correction));
+    end
+  endtask
+
+  // Subcarriers that lose their signal for tens of milliseconds, received from rx_reset. The
+  // noise span of the case stands for the fade. rx_lock must come within LONG_FADE_LOCK_TIME of
+  // the stream start and again of the return, and every decision from rx_lock to the fade and from
+  // the new rx_lock to the end must be the transmitted bit at one offset.
+  localparam realtime LONG_FADE_LOCK_TIME = 250000.0;
+  localparam realtime LONG_FADE_WATCHDOG = 35.0e6;
+
+  // Read the lock masks this many samples before the end, while the signal is still present
+  localparam int LONG_FADE_STATUS_LEAD = 20000;
+
+  task automatic run_long_fade(input string name);
+    int fade_index;
+    int return_index;
+    realtime start_time;
+    realtime fade_time;
+    realtime return_time;
+    realtime lock_time;
+    realtime relock_time;
+    int rises;
+
+    configure_from_power_on(name);
+    if (adc.span_count == 0) begin
+      fail($sformatf("%s: run.txt gives no noise_span", name));
+      return;
+    end
+    restart_stream(name);
+    fade_index = adc.span_start;
+    return_index = adc.span_start + adc.span_count;
+    start_time = adc.time_of(0);
+    fade_time = adc.time_of(fade_index);
+    return_time = adc.time_of(return_index);
+    note($sformatf("%s: fade from sample %0d (%0.1f us) to sample %0d (%0.1f us), stream of %0d samples",
+                   name, fade_index, (fade_time - start_time) / 1000.0, return_index,
+                   (return_time - start_time) / 1000.0, adc.sample_count));
+
+    // Wait for rx_lock after the start
+    while (rx_lock !== 1'b1 && $realtime < start_time + LONG_FADE_LOCK_TIME && adc.sample_index < fade_index)
+      @(posedge adc_clk);
+    if (rx_lock !== 1'b1) begin
+      fail($sformatf("%s: no rx_lock within %0.0f us of the stream start and before the fade",
+                     name, LONG_FADE_LOCK_TIME / 1000.0));
+      return;
+    end
+    lock_time = $realtime;
+    note($sformatf("%s: rx_lock at sample %0d (%0.1f us), model lock at sample %0d",
+                   name, adc.sample_index, (lock_time - start_time) / 1000.0, lock_index));
+
+    // Check the decisions up to the fade
+    wait_sample(fade_index);
+    check_every_decision({name, ": before the fade"}, lock_time, fade_time);
+
+    // Require rx_lock to fall in the fade and to be low at its end
+    while (rx_lock === 1'b1 && adc.sample_index < return_index)
+      @(posedge adc_clk);
+    rises = rx_lock_rises;
+    if (rx_lock !== 1'b1)
+      note($sformatf("%s: rx_lock fell %0.1f us after the fade start", name, ($realtime - fade_time) / 1000.0));
+    wait_sample(return_index);
+    if (rx_lock_rises != rises)
+      note($sformatf("%s: rx_lock rose %0d times in the fade", name, rx_lock_rises - rises));
+    if (rx_lock !== 1'b0)
+      fail($sformatf("%s: rx_lock is %b at the end of the fade", name, rx_lock));
+
+    // Wait for rx_lock after the return. Without it by the time of the status reads, show the
+    // carrier frequency corrections while the wait goes on to the end of the stream.
+    while (rx_lock !== 1'b1 && adc.sample_index < adc.sample_count - LONG_FADE_STATUS_LEAD)
+      @(posedge adc_clk);
+    if (rx_lock !== 1'b1) begin
+      fork
+        report_corrections({name, ": no rx_lock after the return"});
+      join_none
+      while (rx_lock !== 1'b1 && !adc.finished())
+        @(posedge adc_clk);
+    end
+    if (rx_lock !== 1'b1) begin
+      fail($sformatf("%s: no rx_lock in the %0.1f us from the return to the end of the stream",
+                     name, ($realtime - return_time) / 1000.0));
+      return;
+    end
+    relock_time = $realtime;
+    note($sformatf("%s: rx_lock %0.1f us after the return, at sample %0d, model at sample %0d",
+                   name, (relock_time - return_time) / 1000.0, adc.sample_index, return_rx_lock_index));
+    if (relock_time - return_time > LONG_FADE_LOCK_TIME)
+      fail($sformatf("%s: rx_lock %0.1f us after the return, limit %0.0f us",
+                     name, (relock_time - return_time) / 1000.0, LONG_FADE_LOCK_TIME / 1000.0));
+
+    // Read the lock masks while the signal is present, then check the decisions to the end
+    if (adc.sample_index < adc.sample_count - LONG_FADE_STATUS_LEAD) begin
+      wait_sample(adc.sample_count - LONG_FADE_STATUS_LEAD);
+      check_locked({name, ": after the return"}, enable_mask, 1'b1);
+    end
+    wait_end_of_signal();
+    check_every_decision({name, ": after the return"}, relock_time, $realtime);
   endtask
 
   // Gain that the model holds at a sample
@@ -1985,7 +2142,7 @@ module simrx_tb;
       test = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = "";
-    limit = 6.0e6;
+    limit = (test == "long_fade_one" || test == "long_fade_all") ? LONG_FADE_WATCHDOG : 6.0e6;
     #(limit);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test, limit / 1000.0));
     finish_test();
@@ -2035,6 +2192,8 @@ module simrx_tb;
       "takeover":        run_restarted("takeover");
       "search_queue":    run_search_queue();
       "pilot":           run_restarted("pilot");
+      "long_fade_one":   run_long_fade(case_or("long_fade_one"));
+      "long_fade_all":   run_long_fade(case_or("long_fade_all"));
       default:           fail({"unknown test ", test});
     endcase
     finish_test();

@@ -420,6 +420,71 @@ def case_pilot(rng):
                 noise=CLEAN_NOISE, idle=PILOT_IDLE)
 
 
+# Clean subcarriers received from rx_reset that lose their signal for tens of milliseconds and then
+# get it back. A fade that long does not fit in signal.hex, so the file keeps the samples before the
+# fade and after the return, and the testbench plays noise alone in between (noise_span). The
+# samples after the return come from the same synthesis as those before, so the data and carrier
+# phase go on as from a transmitter that was never interrupted. The model runs over the whole
+# stream with its own noise in the fade.
+LONG_FADE_ONE_MASK = 0x08
+LONG_FADE_ONE_PPM = 983.0
+LONG_FADE_ONE_OFFSET = 177.0
+LONG_FADE_ONE_START = 24840
+LONG_FADE_ONE_LENGTH = 3000000
+LONG_FADE_ALL_PPM = 21.6
+LONG_FADE_ALL_START = 22590
+LONG_FADE_ALL_LENGTH = 2000000
+LONG_FADE_TAIL = 100000
+LONG_FADE_IDLE = 13
+
+# The model must raise rx_lock within 250 us of the stream start and of the return, as the
+# testbench requires of the chip, and give this many decisions before the fade
+LONG_FADE_LOCK_SAMPLES = 25000
+LONG_FADE_MIN_DECISIONS = 64
+
+# The testbench reads the lock masks this many samples before the end of the stream
+LONG_FADE_STATUS_LEAD = 20000
+
+
+def long_fade_off(mask, start, length):
+    """Off list of every enabled subcarrier over the fade."""
+    return {k: [(start, start + length)] for k in range(N) if (mask >> k) & 1}
+
+
+def long_fade_case(rng, mask, ppm, start, length, bits, lanes):
+    samples = start + length + LONG_FADE_TAIL
+    stream = stimulus.synthesize(samples, bits, lanes, ppm=ppm, noise_codes=CLEAN_NOISE, rng=rng,
+                                 rolloff=CLEAN_ROLLOFF)
+    config = simrx_model.Config(sc_enable=mask, agc_enable=False, manual_gain=16)
+    return dict(signal=np.concatenate([stream[:start], stream[start + length:]]), stream=stream,
+                span=(start, length), bits=bits, lanes=lanes, ppm=ppm, config=config,
+                writes=[(ADDR_CONTROL, control_word(mask, 0, 16), 0)],
+                fading=describe_off(long_fade_off(mask, start, length)) + ['rolloff 1', 'restart by rx_reset'],
+                noise=CLEAN_NOISE, idle=LONG_FADE_IDLE)
+
+
+def case_long_fade_one(rng):
+    mask = LONG_FADE_ONE_MASK
+    ppm = LONG_FADE_ONE_PPM
+    samples = LONG_FADE_ONE_START + LONG_FADE_ONE_LENGTH + LONG_FADE_TAIL
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, ppm))
+    delay = float(rng.uniform(0, 600))
+    phase = float(rng.uniform(0, 2 * math.pi))
+    amplitudes = [CLEAN_AMPLITUDE if (mask >> k) & 1 else 0 for k in range(N)]
+    envelopes = off_envelopes(samples, long_fade_off(mask, LONG_FADE_ONE_START, LONG_FADE_ONE_LENGTH))
+    lanes = lanes_for(amplitudes, [delay] * N, [LONG_FADE_ONE_OFFSET] * N, [phase] * N, envelopes)
+    return long_fade_case(rng, mask, ppm, LONG_FADE_ONE_START, LONG_FADE_ONE_LENGTH, bits, lanes)
+
+
+def case_long_fade_all(rng):
+    mask = (1 << N) - 1
+    ppm = LONG_FADE_ALL_PPM
+    samples = LONG_FADE_ALL_START + LONG_FADE_ALL_LENGTH + LONG_FADE_TAIL
+    off = long_fade_off(mask, LONG_FADE_ALL_START, LONG_FADE_ALL_LENGTH)
+    bits, lanes = random_clean_lanes(rng, samples, ppm, off)
+    return long_fade_case(rng, mask, ppm, LONG_FADE_ALL_START, LONG_FADE_ALL_LENGTH, bits, lanes)
+
+
 CASE_BUILDERS = {
     'workload': (case_workload, 11),
     'subset': (case_subset, 12),
@@ -433,6 +498,8 @@ CASE_BUILDERS = {
     'takeover': (case_takeover, 73),
     'search_queue': (case_search_queue, 7),
     'pilot': (case_pilot, 1),
+    'long_fade_one': (case_long_fade_one, 31),
+    'long_fade_all': (case_long_fade_all, 32),
 }
 for run, entry in enumerate(LOCK_EDGE_RUNS):
     CASE_BUILDERS['lock_edge_%d' % run] = (functools.partial(case_lock_edge, run=run), entry[4])
@@ -504,8 +571,8 @@ def lock_index(result, mask, after=0):
     return None
 
 
-def expected_stream(result, bits):
-    values = [d[1] for d in result.decisions]
+def expected_stream(result, bits, decisions=None):
+    values = [d[1] for d in (result.decisions if decisions is None else decisions)]
     if not values:
         return [], [], 0, False, []
     first, inverted, errors = simrx_model.match_bits(values, bits)
@@ -513,6 +580,63 @@ def expected_stream(result, bits):
         values = [7 if v == -8 else -v for v in values]
     sent = [int(b) for b in bits[first:first + len(values)]]
     return values, sent, first, inverted, errors
+
+
+def rx_lock_edges(result):
+    """Samples at which the model's rx_lock rises and falls, as a reference starts or is lost."""
+    rises = []
+    falls = []
+    held = False
+    for entry in result.events:
+        sample = simrx_model.sample_of_cycle(entry[0])
+        if entry[1] == 'reference' and not held:
+            rises.append(sample)
+            held = True
+        elif entry[1] == 'reference lost':
+            falls.append(sample)
+            held = False
+    return rises, falls
+
+
+def long_fade_outcome(name, case, result):
+    """Split the model's decisions at the fade, and stop unless the model passes the run."""
+    start, length = case['span']
+    back = start + length
+    end = len(case['stream'])
+    mask = case['config'].sc_enable
+    bits = case['bits']
+    rises, falls = rx_lock_edges(result)
+    returned = [r for r in rises if r >= back]
+    relocked = lock_index(result, mask, after=back)
+    read = end - LONG_FADE_STATUS_LEAD
+    before = [d for d in result.decisions if simrx_model.sample_of_cycle(d[2]) < start]
+    after = [d for d in result.decisions if returned and simrx_model.sample_of_cycle(d[2]) >= returned[0]]
+    first_errors = expected_stream(result, bits, before)[4]
+    return_stream = expected_stream(result, bits, after)
+    last_rise = max([r for r in rises if r < back], default=None)
+    last_fall = max([f for f in falls if f < back], default=None)
+    problems = []
+    if not rises or rises[0] > LONG_FADE_LOCK_SAMPLES or rises[0] >= start:
+        problems.append('no rx_lock within %d samples of the start and before the fade' % LONG_FADE_LOCK_SAMPLES)
+    if not any(start <= f < back for f in falls):
+        problems.append('rx_lock does not fall in the fade')
+    if last_rise is not None and (last_fall is None or last_fall < last_rise):
+        problems.append('rx_lock is high at the return')
+    if not returned or returned[0] - back > LONG_FADE_LOCK_SAMPLES:
+        problems.append('no rx_lock within %d samples of the return at sample %d (rx_lock rises at %s)'
+                        % (LONG_FADE_LOCK_SAMPLES, back, ' '.join(str(r) for r in rises) or 'no sample'))
+    if len(before) < LONG_FADE_MIN_DECISIONS or first_errors:
+        problems.append('%d decisions before the fade with %d errors' % (len(before), len(first_errors)))
+    if returned and (len(after) < LONG_FADE_MIN_DECISIONS or return_stream[4]):
+        problems.append('%d decisions after the return with %d errors' % (len(after), len(return_stream[4])))
+    held = relocked is not None and relocked <= read and not any(
+        e[1] == 'unlock' and simrx_model.sample_of_cycle(e[0]) >= relocked for e in result.events)
+    if not held:
+        problems.append('not every subcarrier is locked and aligned from sample %d to the end' % read)
+    if problems:
+        raise SystemExit('gen_cases: %s: FAIL: the model does not pass the run: %s' % (name, '; '.join(problems)))
+    return before, dict(rx_lock=returned[0], relocked=relocked, decisions=len(after), first=return_stream[2],
+                        inverted=return_stream[3])
 
 
 # Samples after the mid-run status check begins that its SC_STATUS reads can take
@@ -584,8 +708,9 @@ def generate(name, verbose=True):
     rng = np.random.default_rng(seed)
     case = builder(rng)
     config = case['config']
+    stream = case.get('stream', case['signal'])
     if verbose:
-        print('%s: %d samples, running the model' % (name, len(case['signal'])), flush=True)
+        print('%s: %d samples, running the model' % (name, len(stream)), flush=True)
 
     # Record the weighted sums that the combiner divides, since the model keeps only quotients
     sums = []
@@ -610,17 +735,23 @@ def generate(name, verbose=True):
         LoopEngine.sample = releasing_sample
     try:
         if 'outage' in case:
-            result = run_with_outage(case['signal'], config, case['outage'])
+            result = run_with_outage(stream, config, case['outage'])
         elif 'idle' in case:
-            idle = np.zeros(case['idle'], dtype=case['signal'].dtype)
-            result = drop_idle(simrx_model.run(np.concatenate([idle, case['signal']]), config), case['idle'])
+            idle = np.zeros(case['idle'], dtype=stream.dtype)
+            result = drop_idle(simrx_model.run(np.concatenate([idle, stream]), config), case['idle'])
         else:
-            result = simrx_model.run(case['signal'], config)
+            result = simrx_model.run(stream, config)
     finally:
         combiner_module.soft_decision = divide
         LoopEngine.sample = engine_sample
     case['sums'] = sums if len(sums) == len(result.decisions) else None
-    values, sent, first, inverted, errors = expected_stream(result, case['bits'])
+
+    # Keep the decisions before a long fade in the expected stream, and summarize those after it
+    if 'span' in case:
+        case['decisions'], case['return'] = long_fade_outcome(name, case, result)
+        if case['sums'] is not None:
+            case['sums'] = case['sums'][:len(case['decisions'])]
+    values, sent, first, inverted, errors = expected_stream(result, case['bits'], case.get('decisions'))
     locked = lock_index(result, config.sc_enable)
     return case, result, values, sent, first, inverted, errors, locked
 
@@ -635,9 +766,10 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
     if 'idle' in case:
         write_hex(os.path.join(folder, 'sent.hex'), case['bits'], 1)
 
-    decisions_after_lock = [d for d in result.decisions if locked is not None
+    decisions = case.get('decisions', result.decisions)
+    decisions_after_lock = [d for d in decisions if locked is not None
                             and simrx_model.sample_of_cycle(d[2]) >= locked]
-    skipped = len(result.decisions) - len(decisions_after_lock)
+    skipped = len(decisions) - len(decisions_after_lock)
     late_errors = [e for e in errors if e >= skipped]
     lines = ['# %s' % HEADER,
              'samples %d' % len(case['signal']),
@@ -653,6 +785,8 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
     lines.append('noise_codes %g' % case['noise'])
     if 'idle' in case:
         lines.append('idle_samples %d' % case['idle'])
+    if 'span' in case:
+        lines.append('noise_span %d %d %d' % (case['span'][0], case['span'][1], round(64 * case['noise'])))
     for entry in case['fading']:
         lines.append('fading %s' % entry)
     lines.append('lock_index %d' % (locked if locked is not None else -1))
@@ -684,7 +818,14 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
         lines.append('outage %d off from %d to %d' % (lane, first, last))
         realigned = lock_index(result, config.sc_enable, after=last)
         lines.append('realign_index %d' % (realigned if realigned is not None else -1))
-    if locked is not None:
+    if 'return' in case:
+        back = case['return']
+        lines.append('return_rx_lock_index %d' % back['rx_lock'])
+        lines.append('relock_index %d' % back['relocked'])
+        lines.append('return_decisions %d' % back['decisions'])
+        lines.append('return_first_bit %d' % back['first'])
+        lines.append('return_inverted %d' % (1 if back['inverted'] else 0))
+    if locked is not None and 'span' not in case:
         lines.extend(weight_lines(result, config.sc_enable, (locked + len(case['signal'])) // 2))
     for k, st in enumerate(result.engine.state):
         shared = [n for n in st.second_entries if any(

@@ -31,7 +31,7 @@ def judge(simrx_model, values, bits):
 
 
 def lock_in(args):
-    root, ppm, seed, fade = args
+    root, ppm, seed, fade, offset = args
     loop_engine, simrx_model, stimulus = load_model(root)
     count = simrx_model.NUM_SUBCARRIERS
 
@@ -58,7 +58,7 @@ def lock_in(args):
     lanes = []
     for k in range(count):
         lanes.append({'amplitude': 60 if k == SUBCARRIER else 0, 'delay': delay,
-                      'offset': float(rng.uniform(-1000, 1000)), 'phase': float(rng.uniform(0, 2 * math.pi)),
+                      'offset': float(rng.uniform(-offset, offset)), 'phase': float(rng.uniform(0, 2 * math.pi)),
                       'freq_word': simrx_model.FREQ_DEFAULT[k], 'envelope': envelope})
     signal = stimulus.synthesize(samples, bits, lanes, ppm=ppm, noise_codes=1.0, rng=rng, rolloff=1.0)
     config = simrx_model.Config(sc_enable=1 << SUBCARRIER, agc_enable=False, manual_gain=16)
@@ -89,11 +89,13 @@ def main():
     parser.add_argument('--first-seed', type=int, default=1000)
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--fade', type=int, default=0, help='samples off from sample 30,000')
+    parser.add_argument('--offset', type=float, default=1000, help='largest carrier offset in Hz')
     args = parser.parse_args()
 
-    jobs = [(args.model_root, ppm, seed, args.fade) for ppm in args.ppm
+    jobs = [(args.model_root, ppm, seed, args.fade, args.offset) for ppm in args.ppm
             for seed in range(args.first_seed, args.first_seed + args.seeds)]
-    print('lock_in_model: %d lock-ins of %s, fade of %d samples' % (len(jobs), args.model_root, args.fade), flush=True)
+    print('lock_in_model: %d lock-ins of %s, fade of %d samples, carrier offsets within %g Hz'
+          % (len(jobs), args.model_root, args.fade, args.offset), flush=True)
     failed = 0
     unlocked = 0
     widest = 0
