@@ -1545,7 +1545,13 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
        return, and every decision must be the transmitted bit at one offset; then case takeover,
        five clean subcarriers at -10.1 ppm restarted by rx_reset, in which subcarrier 0 is off
        for 200 us and takes over when the reference goes off about 50 us after its alignment,
-       every decision from rx_lock on judged against the transmitted bits
+       every decision from rx_lock on judged against the transmitted bits; then case fade_hold,
+       subcarrier 3 alone restarted by rx_reset and without signal for 1.5 ms, with rx_lock
+       within 250 us of the start and of the return and every decision before the fade and after
+       the return judged against the transmitted bits. Its frequency correction in SC_STATUS_3,
+       read 20 us before the fade and again 20 us before the return with rx_lock low, must not
+       move by more than one unit of the field (256 NCO steps), where a correction that took the
+       noise would move by about three.
    * - test=agc_steady
      - a steady sine at 80% of full scale, no over-range sample once settled, the gain held
    * - test=agc_surge

@@ -208,6 +208,14 @@ module simrx_tb;
   int         wide_index [MAX_LISTED];
   int         wide_total [MAX_LISTED];
 
+  // Samples at which the frequency correction reads of a fade start, the model's correction field
+  // at each, and the fields read before the fade
+  int         correction_read_before;
+  int         correction_read_end;
+  int         model_correction_before [8];
+  int         model_correction_end [8];
+  int         correction_before [8];
+
   // Alignment of the last check_bits: chip decision start matches line offset of bits.hex
   int         match_start;
   int         match_offset;
@@ -472,6 +480,8 @@ module simrx_tb;
       weight_given[k] = 1'b0;
     shared_periods = 0;
     wide_sums = 0;
+    correction_read_before = -1;
+    correction_read_end = -1;
     fd = $fopen({folder, "/run.txt"}, "r");
     if (fd == 0) begin
       fail({"cannot open ", folder, "/run.txt"});
@@ -535,6 +545,15 @@ module simrx_tb;
         wide_index[wide_sums] = sample;
         wide_total[wide_sums] = value;
         wide_sums = wide_sums + 1;
+      end
+      else if (key == "correction_reads" && $sscanf(line, "%s %d %d", key, sample, value) == 3) begin
+        correction_read_before = sample;
+        correction_read_end = value;
+      end
+      else if (key.substr(0, 16) == "model_correction_" &&
+               $sscanf(line, "model_correction_%d %d %d", address, sample, value) == 3) begin
+        model_correction_before[address & 7] = sample;
+        model_correction_end[address & 7] = value;
       end
       else if (key == "allowed_errors" && $sscanf(line, "%s %d", key, value) == 2)
         allowed_errors = value;
@@ -1231,6 +1250,9 @@ module simrx_tb;
 
     // A subcarrier back from a fade takes over as the reference while its loop is still fresh
     run_restarted("takeover");
+
+    // A subcarrier without signal for 1.5 ms holds its frequency correction
+    run_long_fade("fade_hold");
   endtask
 
   // Clean subcarriers that fade out one at a time, the reference among them. Every decision
@@ -1370,10 +1392,45 @@ module simrx_tb;
     end
   endtask
 
-  // Subcarriers that lose their signal for tens of milliseconds, received from rx_reset. The
-  // noise span of the case stands for the fade. rx_lock must come within LONG_FADE_LOCK_TIME of
-  // the stream start and again of the return, and every decision from rx_lock to the fade and from
-  // the new rx_lock to the end must be the transmitted bit at one offset.
+  // A held correction can read one unit apart when it lies near a multiple of 256 NCO steps, so the
+  // field may move by one unit (256 steps) in the fade. Without the hold, noise of 1 code drifts the
+  // correction by about 520 steps a millisecond, three units in a fade of 1.5 ms.
+  localparam int CORRECTION_MOVE_LIMIT = 1;
+
+  // Read the frequency correction field of every enabled subcarrier, and near the end of a fade
+  // compare it with the field read before the fade
+  task automatic read_corrections(input string what, input bit in_fade);
+    logic [31:0] sc_status;
+    int sample;
+    int correction;
+    int moved;
+
+    for (int k = 0; k < N; k++) begin
+      if (!enable_mask[k])
+        continue;
+      sample = adc.sample_index;
+      ring.read(ADDR_SC_STATUS + 7'(k), sc_status);
+      correction = int'($signed(sc_status[31:16]));
+      if (!in_fade) begin
+        correction_before[k] = correction;
+        note($sformatf("%s: SC_STATUS_%0d %08h read from sample %0d, frequency correction %0d (model %0d)",
+                       what, k, sc_status, sample, correction, model_correction_before[k]));
+        continue;
+      end
+      moved = correction - correction_before[k];
+      note($sformatf("%s: SC_STATUS_%0d %08h read from sample %0d, frequency correction %0d (model %0d), %0d before the fade",
+                     what, k, sc_status, sample, correction, model_correction_end[k], correction_before[k]));
+      if (moved > CORRECTION_MOVE_LIMIT || moved < -CORRECTION_MOVE_LIMIT)
+        fail($sformatf("%s: subcarrier %0d frequency correction moved from %0d to %0d, more than %0d unit of 256 NCO steps",
+                       what, k, correction_before[k], correction, CORRECTION_MOVE_LIMIT));
+    end
+  endtask
+
+  // Subcarriers that lose their signal for milliseconds, received from rx_reset. The noise span
+  // of the case stands for the fade. rx_lock must come within LONG_FADE_LOCK_TIME of the stream
+  // start and again of the return, and every decision from rx_lock to the fade and from the new
+  // rx_lock to the end must be the transmitted bit at one offset. Where the case gives correction
+  // reads, the frequency correction must hold through the fade.
   localparam realtime LONG_FADE_LOCK_TIME = 250000.0;
   localparam realtime LONG_FADE_WATCHDOG = 35.0e6;
 
@@ -1417,6 +1474,14 @@ module simrx_tb;
     note($sformatf("%s: rx_lock at sample %0d (%0.1f us), model lock at sample %0d",
                    name, adc.sample_index, (lock_time - start_time) / 1000.0, lock_index));
 
+    // Read the frequency corrections shortly before the fade, where the case gives the reads
+    if (correction_read_before >= 0) begin
+      wait_sample(correction_read_before);
+      read_corrections({name, ": before the fade"}, 1'b0);
+      if (adc.sample_index >= fade_index)
+        fail($sformatf("%s: the correction reads before the fade end at sample %0d, in the fade", name, adc.sample_index));
+    end
+
     // Check the decisions up to the fade
     wait_sample(fade_index);
     check_every_decision({name, ": before the fade"}, lock_time, fade_time);
@@ -1427,6 +1492,16 @@ module simrx_tb;
     rises = rx_lock_rises;
     if (rx_lock !== 1'b1)
       note($sformatf("%s: rx_lock fell %0.1f us after the fade start", name, ($realtime - fade_time) / 1000.0));
+
+    // Read the corrections again near the end of the fade, with rx_lock low
+    if (correction_read_end >= 0) begin
+      wait_sample(correction_read_end);
+      if (rx_lock !== 1'b0)
+        fail($sformatf("%s: rx_lock is %b at the correction reads near the end of the fade", name, rx_lock));
+      read_corrections({name, ": near the end of the fade"}, 1'b1);
+      if (adc.sample_index >= return_index)
+        fail($sformatf("%s: the correction reads in the fade end at sample %0d, after the return", name, adc.sample_index));
+    end
     wait_sample(return_index);
     if (rx_lock_rises != rises)
       note($sformatf("%s: rx_lock rose %0d times in the fade", name, rx_lock_rises - rises));
@@ -2194,6 +2269,7 @@ module simrx_tb;
       "pilot":           run_restarted("pilot");
       "long_fade_one":   run_long_fade(case_or("long_fade_one"));
       "long_fade_all":   run_long_fade(case_or("long_fade_all"));
+      "fade_hold":       run_long_fade(case_or("fade_hold"));
       default:           fail({"unknown test ", test});
     endcase
     finish_test();

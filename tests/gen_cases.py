@@ -15,7 +15,7 @@ sys.path.insert(0, ROOT)
 from model import combiner as combiner_module, simrx_model, stimulus  # noqa: E402
 from model.capture import AMPLIFIER_GAIN, signed_sample  # noqa: E402
 from model.combiner import Combiner  # noqa: E402
-from model.front_end import FrontEnd  # noqa: E402
+from model.front_end import FrontEnd, wrap  # noqa: E402
 from model.loop_engine import FIRST_EVENT_CYCLES, SECOND_EVENT_CYCLES, LoopEngine, Subcarrier  # noqa: E402
 
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -451,8 +451,8 @@ def long_fade_off(mask, start, length):
     return {k: [(start, start + length)] for k in range(N) if (mask >> k) & 1}
 
 
-def long_fade_case(rng, mask, ppm, start, length, bits, lanes):
-    samples = start + length + LONG_FADE_TAIL
+def long_fade_case(rng, mask, ppm, start, length, bits, lanes, tail=LONG_FADE_TAIL):
+    samples = start + length + tail
     stream = stimulus.synthesize(samples, bits, lanes, ppm=ppm, noise_codes=CLEAN_NOISE, rng=rng,
                                  rolloff=CLEAN_ROLLOFF)
     config = simrx_model.Config(sc_enable=mask, agc_enable=False, manual_gain=16)
@@ -463,17 +463,22 @@ def long_fade_case(rng, mask, ppm, start, length, bits, lanes):
                 noise=CLEAN_NOISE, idle=LONG_FADE_IDLE)
 
 
-def case_long_fade_one(rng):
+def single_fade_case(rng, length, tail):
+    """Subcarrier 3 alone, off for a number of samples from LONG_FADE_ONE_START."""
     mask = LONG_FADE_ONE_MASK
     ppm = LONG_FADE_ONE_PPM
-    samples = LONG_FADE_ONE_START + LONG_FADE_ONE_LENGTH + LONG_FADE_TAIL
+    samples = LONG_FADE_ONE_START + length + tail
     bits = rng.integers(0, 2, stimulus.bit_count(samples, ppm))
     delay = float(rng.uniform(0, 600))
     phase = float(rng.uniform(0, 2 * math.pi))
     amplitudes = [CLEAN_AMPLITUDE if (mask >> k) & 1 else 0 for k in range(N)]
-    envelopes = off_envelopes(samples, long_fade_off(mask, LONG_FADE_ONE_START, LONG_FADE_ONE_LENGTH))
+    envelopes = off_envelopes(samples, long_fade_off(mask, LONG_FADE_ONE_START, length))
     lanes = lanes_for(amplitudes, [delay] * N, [LONG_FADE_ONE_OFFSET] * N, [phase] * N, envelopes)
-    return long_fade_case(rng, mask, ppm, LONG_FADE_ONE_START, LONG_FADE_ONE_LENGTH, bits, lanes)
+    return long_fade_case(rng, mask, ppm, LONG_FADE_ONE_START, length, bits, lanes, tail)
+
+
+def case_long_fade_one(rng):
+    return single_fade_case(rng, LONG_FADE_ONE_LENGTH, LONG_FADE_TAIL)
 
 
 def case_long_fade_all(rng):
@@ -483,6 +488,26 @@ def case_long_fade_all(rng):
     off = long_fade_off(mask, LONG_FADE_ALL_START, LONG_FADE_ALL_LENGTH)
     bits, lanes = random_clean_lanes(rng, samples, ppm, off)
     return long_fade_case(rng, mask, ppm, LONG_FADE_ALL_START, LONG_FADE_ALL_LENGTH, bits, lanes)
+
+
+# The fade of long_fade_one cut to 1.5 ms with 300 us after the return, short enough for the
+# sign-off bench. The testbench reads the frequency correction of the subcarrier shortly before
+# the fade and again near its end, and the correction must hold in between.
+FADE_HOLD_LENGTH = 150000
+FADE_HOLD_TAIL = 30000
+
+# The correction reads start this many samples ahead of the fade and of the return
+FADE_HOLD_READ_LEAD = 2000
+
+# Largest change of the SC_STATUS correction field (256 NCO steps) that the testbench accepts
+FADE_HOLD_MOVE_LIMIT = 1
+
+
+def case_fade_hold(rng):
+    case = single_fade_case(rng, FADE_HOLD_LENGTH, FADE_HOLD_TAIL)
+    start, length = case['span']
+    case['correction_reads'] = (start - FADE_HOLD_READ_LEAD, start + length - FADE_HOLD_READ_LEAD)
+    return case
 
 
 CASE_BUILDERS = {
@@ -500,6 +525,7 @@ CASE_BUILDERS = {
     'pilot': (case_pilot, 1),
     'long_fade_one': (case_long_fade_one, 31),
     'long_fade_all': (case_long_fade_all, 32),
+    'fade_hold': (case_fade_hold, 35),
 }
 for run, entry in enumerate(LOCK_EDGE_RUNS):
     CASE_BUILDERS['lock_edge_%d' % run] = (functools.partial(case_lock_edge, run=run), entry[4])
@@ -639,6 +665,39 @@ def long_fade_outcome(name, case, result):
                         inverted=return_stream[3])
 
 
+def correction_field(integrator):
+    """SC_STATUS correction field of a carrier integrator, bits [23:8] of the 24-bit correction."""
+    return wrap(integrator >> 8, 24) >> 8
+
+
+def correction_outcome(name, case, result, corrections):
+    """Model's correction fields at the reads, and stop unless they hold as the testbench requires."""
+    start = case['span'][0]
+    first, last = case['correction_reads']
+    rises, falls = rx_lock_edges(result)
+    problems = []
+    rise = max([r for r in rises if r < first], default=None)
+    if rise is None or any(rise <= f < first for f in falls):
+        problems.append('rx_lock is not high at the first correction read at sample %d' % first)
+    fall = max([f for f in falls if start <= f < last], default=None)
+    if fall is None or any(fall <= r < last for r in rises):
+        problems.append('rx_lock is not low from the fade to the second correction read at sample %d' % last)
+    fields = {}
+    for k in range(N):
+        if not (case['config'].sc_enable >> k) & 1:
+            continue
+        seen = [[c for n, j, c in corrections if j == k and n <= read] for read in (first, last)]
+        if not seen[0] or not seen[1]:
+            problems.append('subcarrier %d has no strobe before a correction read' % k)
+            continue
+        fields[k] = (correction_field(seen[0][-1]), correction_field(seen[1][-1]))
+        if abs(fields[k][1] - fields[k][0]) > FADE_HOLD_MOVE_LIMIT:
+            problems.append('subcarrier %d correction moves from %d to %d' % (k, fields[k][0], fields[k][1]))
+    if problems:
+        raise SystemExit('gen_cases: %s: FAIL: the model does not hold the correction: %s' % (name, '; '.join(problems)))
+    return fields
+
+
 # Samples after the mid-run status check begins that its SC_STATUS reads can take
 WEIGHT_WINDOW = 5000
 
@@ -733,6 +792,20 @@ def generate(name, verbose=True):
             return engine_sample(engine, index, sample_index, value_i, value_q)
 
         LoopEngine.sample = releasing_sample
+
+    # Record each subcarrier's carrier integrator after every strobe, for the correction reads
+    corrections = []
+    if 'correction_reads' in case:
+        untraced_sample = LoopEngine.sample
+        offset = case.get('idle', 0)
+
+        def tracing_sample(engine, index, sample_index, value_i, value_q):
+            updates, events = untraced_sample(engine, index, sample_index, value_i, value_q)
+            if updates:
+                corrections.append((sample_index - offset, index, engine.state[index].carrier_integrator))
+            return updates, events
+
+        LoopEngine.sample = tracing_sample
     try:
         if 'outage' in case:
             result = run_with_outage(stream, config, case['outage'])
@@ -751,6 +824,8 @@ def generate(name, verbose=True):
         case['decisions'], case['return'] = long_fade_outcome(name, case, result)
         if case['sums'] is not None:
             case['sums'] = case['sums'][:len(case['decisions'])]
+    if 'correction_reads' in case:
+        case['model_corrections'] = correction_outcome(name, case, result, corrections)
     values, sent, first, inverted, errors = expected_stream(result, case['bits'], case.get('decisions'))
     locked = lock_index(result, config.sc_enable)
     return case, result, values, sent, first, inverted, errors, locked
@@ -825,6 +900,10 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
         lines.append('return_decisions %d' % back['decisions'])
         lines.append('return_first_bit %d' % back['first'])
         lines.append('return_inverted %d' % (1 if back['inverted'] else 0))
+    if 'correction_reads' in case:
+        lines.append('correction_reads %d %d' % case['correction_reads'])
+        for k, fields in sorted(case['model_corrections'].items()):
+            lines.append('model_correction_%d %d %d' % (k, fields[0], fields[1]))
     if locked is not None and 'span' not in case:
         lines.extend(weight_lines(result, config.sc_enable, (locked + len(case['signal'])) // 2))
     for k, st in enumerate(result.engine.state):
