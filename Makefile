@@ -161,6 +161,11 @@ mutants:
 long-fades:
 	scripts/long_fade_sim.sh build/long_fades
 
+# Loop engine events of the RTL against the reference model
+.PHONY: event-compare
+event-compare:
+	scripts/event_compare.sh build/event_compare
+
 # Continuous integration, the README's test command
 ci:
 	scripts/ci.sh

@@ -1593,6 +1593,20 @@ because they are repeated at gate level and for mutants. ``make long-fades`` (al
        offsets within 1 kHz at +21.6 ppm, all off for 20 ms from 225.9 us, judged in the same way,
        and every subcarrier locked and aligned again before the stream ends
 
+``scripts/event_compare.sh`` builds the testbench under a wrapper (``tests/events/simrx_event_tb.sv``)
+that logs every sample the front ends accept, every decimated sample, symbol event and NCO update
+of the loop engine, and the engine's settings, in test=workload, test=ppm and test=subset.
+``tests/compare_events.py`` then runs the model's loop engine on the RTL's own decimated samples and
+settings and requires every symbol event (soft value, weight, hard decision, lock flag) and every NCO
+update to agree, and runs the model's front ends on the RTL's accepted samples and NCO updates and
+requires every decimated sample to agree. The model run as the case generator runs it is not
+required to agree, for reasons of the testbench and the model's timing, not of the loop rules: the
+front ends take 349 (554 in subset) samples before line 0 of signal.hex, the model applies a new
+frequency correction on the same sample as the phase step where the NCO takes it one sample later in
+most updates, the model delays a second interpolant's update by 15 samples where the RTL takes 8 to
+11, and the RTL applies a gain change 1 to 2 samples earlier than the model's gain delay. This is why
+the bench compares soft values with the model only within a tolerance.
+
 The RTL carries assertions that no two front ends deliver in one cycle, that a subcarrier has at
 most two interpolants in the pipeline, that a midpoint's write-back agrees with the strobe set
 pending when its sample arrived, that no pending entry is lost, and that a new sample never arrives

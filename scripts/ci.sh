@@ -38,6 +38,7 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants -j 8
 step long-fades make long-fades
+step event-compare make event-compare
 step flow make flow-ci
 step early signoff_step build/ci/early --early build/flow/place_global/place_global.odb -j 8
 
