@@ -4,6 +4,13 @@ Own simulation checks
 Four scripts simulate what the sign-off command does not: scan shift and memory BIST on the final
 netlist, the switching activity of the BIST workload for power, and a four-state run of the RTL. Each runs from the project root after ``signoff run``, and
 each fails when an input is missing or a tool cannot read it. They write only under build/netsim/.
+Two more run the testbench on the RTL outside the sign-off bench and are steps of ``make ci``:
+``make long-fades`` (scripts/long_fade_sim.sh, the 30 ms and 20 ms fades of the specification's
+Long-fade runs) and ``make event-compare`` (scripts/event_compare.sh, the loop engine's events
+against the reference model, specification section Verification plan). Both build the testbench
+with scripts/rtl_bench.sh, the options of the sign-off bench, the kit's SRAM models and
+tests/latency/kit_cell_models.sv, and each prints one verdict line and fails on a failed build,
+a run that does not end in BENCH PASS or a run past its wall-clock limit.
 
 .. list-table:: Scripts
    :header-rows: 1

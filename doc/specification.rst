@@ -483,7 +483,11 @@ minus 1,000, 990 and 500 ppm and at -10 ppm, with random data delays and carrier
 1 kHz, clean roll-off 1 signals and 600 us each, the integrator stayed within 25,164 (1,500 ppm) of
 the transmitter's rate from lock-on, no decision after lock-on was in error, and lock-on came within
 184 us (median 42 us). With a fade of 50 us or of 1 ms after 300 us, 20 lock-ins each at +990,
--990 and -10 ppm gave no wrong decision before the fade or after the return.
+-990 and -10 ppm gave no wrong decision before the fade or after the return. With carrier offsets
+within 5, 10 and 20 kHz (``--offset``, 10 lock-ins each at +1,000, -1,000 and -10 ppm) every run
+locked within 600 us and decided every bit, the last at 168, 250 and 475 us; within 30 kHz 5 of 30
+did not lock in 600 us, as on release 1.3's model. The specification states no carrier-offset
+tolerance.
 
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -1514,10 +1518,12 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
      - What it checks
    * - test=workload
      - all subcarriers locked under fast fading with every SRAM cycling, soft_kbps, the decided bits
-       in order, soft values against the model, fade log records read over the ring, power activity
+       in order, soft values against the model, no subcarrier losing its lock or alignment, fade log
+       records read over the ring, power activity
    * - test=subset
      - four of the five subcarriers enabled through CONTROL, the disabled one 6 dB stronger than
-       the others, soft_kbps, the decided bits and the lock mask in the fade log; then case
+       the others, soft_kbps, the decided bits, no enabled subcarrier losing its lock or alignment
+       in its fades, and the lock mask in the fade log; then case
        search_fade, in which the reference of two clean subcarriers goes off just before the
        other's periodic search, and every decision must be the transmitted bit at one offset
        across the takeover; then case search_queue, five clean subcarriers restarted by
@@ -1527,12 +1533,13 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
    * - test=ppm
      - a 100 ppm transmit symbol-rate offset, subcarrier delays of several symbols, two groups of
        subcarriers locked in opposite Costas phases, second interpolants that fall together, the
-       decided bits in order; then case ppm_fast at +1000 ppm, in which all five subcarriers need a
-       second interpolant in one decimated period, with STATUS read every 20 us so that a lost
-       interpolant shows as a dropped lock or alignment, and one weighted sum past 2^17 whose
-       decision must sit at the limit; then cases lock_edge_0 to lock_edge_5, six lock-ins of
-       subcarrier 3 alone restarted by rx_reset, at +1000, +990, -1000 and -990 ppm and several
-       data delays, every decision from rx_lock on judged against the transmitted bits; then
+       decided bits in order, no subcarrier losing its lock or alignment; then case ppm_fast at
+       +1000 ppm, in which all five subcarriers need a second interpolant in one decimated period,
+       with STATUS read every 20 us so that a lost interpolant shows as a dropped lock or
+       alignment, and one weighted sum past 2^17 whose decision must sit at the limit; then cases
+       lock_edge_0 to lock_edge_5, six lock-ins of subcarrier 3 alone restarted by rx_reset, at
+       +1000, +990, -1000 and -990 ppm and several data delays, every decision from rx_lock on
+       judged against the transmitted bits; then
        case pilot, subcarrier 1 alone restarted by rx_reset with a carrier component at its own
        frequency that gives its strobes two unequal levels, every decision from rx_lock on judged
        against the transmitted bits
@@ -1565,12 +1572,32 @@ is 1,990 in every run that prints it. The workload run also gives the activity f
        frame's end
    * - test=resets (two seeds)
      - rst_n and rx_reset alone in mid-traffic and at their minimum lengths, together from a random
-       start state, an access in the first cycle after each reset ends
+       start state, an access in the first cycle after each reset ends; then rx_reset while the
+       core is still locked on that stream, ahead of case reset_lock, subcarrier 2 alone, whose
+       rx_lock must rise within 20 samples of the model's
    * - test=resets_transfer
      - rx_reset and rst_n in each cycle of a ring transfer, every subcarrier locking at its
        programmed frequency
    * - test=test_mode
      - the test clock muxes, the reset bypass and the rx_reset mask
+
+In the first case of test=workload, test=subset and test=ppm, the testbench reads STATUS every
+1,000 samples (10 us) from the time every enabled subcarrier is locked and aligned to the end of the
+stream, and every enabled subcarrier must stay locked and aligned. The model unlocks none of them
+after its lock_index (a subcarrier that it unlocks would be left out of the check). Its lock metric
+stays at 146 or more there, and the RTL's at 136 or more, against the lock-off level of 96. A
+subcarrier that unlocks in a fade has therefore lost SNR that the model keeps, for example to a
+neighbour that its front end does not reject as the frequency plan states. In test=subset the
+disabled subcarrier 1 lies 6 dB above its neighbours.
+
+rx_reset returns every core register to its reset value, so a stream received after it is
+processed as the model processes it from reset, whatever the core received before. Case reset_lock
+checks this by the time of rx_lock, which moves with any state left in the front end or the loop
+engine. The front ends take 12 to 14 idle samples ahead of line 0, as the clock phases at the
+restart fall, and one sample more or less moves this lock-in by microseconds, so ``run.txt`` gives
+the model's rx_lock for every count from 11 to 15 and the nearest one is taken. In 40 bench seeds the
+RTL's rx_lock came 5 to 8 samples after the model's, which is the delay of the rx_lock register and of
+the bench's sampling on adc_clk, and the limit is 20 samples.
 
 Two more runs of the same testbench sit outside the sign-off bench, whose runs must stay short
 because they are repeated at gate level and for mutants. ``make long-fades`` (also a step of

@@ -216,6 +216,17 @@ module simrx_tb;
   int         model_correction_end [8];
   int         correction_before [8];
 
+  // Samples at which the model's rx_lock rises after a restart, for each number of idle samples
+  // ahead of line 0
+  localparam int MAX_IDLE_COUNTS = 8;
+  int         restart_locks;
+  int         restart_lock_idle [MAX_IDLE_COUNTS];
+  int         restart_lock_sample [MAX_IDLE_COUNTS];
+
+  // Subcarriers that the model unlocks, and the sample of the last such event
+  logic [7:0] model_unlocked;
+  int         model_unlock_last;
+
   // Alignment of the last check_bits: chip decision start matches line offset of bits.hex
   int         match_start;
   int         match_offset;
@@ -482,6 +493,9 @@ module simrx_tb;
     wide_sums = 0;
     correction_read_before = -1;
     correction_read_end = -1;
+    restart_locks = 0;
+    model_unlocked = 8'd0;
+    model_unlock_last = -1;
     fd = $fopen({folder, "/run.txt"}, "r");
     if (fd == 0) begin
       fail({"cannot open ", folder, "/run.txt"});
@@ -554,6 +568,16 @@ module simrx_tb;
                $sscanf(line, "model_correction_%d %d %d", address, sample, value) == 3) begin
         model_correction_before[address & 7] = sample;
         model_correction_end[address & 7] = value;
+      end
+      else if (key == "restart_rx_lock" && $sscanf(line, "%s %d %d", key, value, sample) == 3 &&
+               restart_locks < MAX_IDLE_COUNTS) begin
+        restart_lock_idle[restart_locks] = value;
+        restart_lock_sample[restart_locks] = sample;
+        restart_locks = restart_locks + 1;
+      end
+      else if (key == "event" && $sscanf(line, "event %d unlock %d", sample, value) == 2) begin
+        model_unlocked[value & 7] = 1'b1;
+        model_unlock_last = sample;
       end
       else if (key == "allowed_errors" && $sscanf(line, "%s %d", key, value) == 2)
         allowed_errors = value;
@@ -1029,29 +1053,65 @@ module simrx_tb;
     return (case_name != "") ? case_name : name;
   endfunction
 
-  // Check the locked part of a reception run and print its rate
+  // Check the locked part of a reception run and print its rate. Once every enabled subcarrier is
+  // locked and aligned, STATUS is polled to the end of the stream, and a subcarrier that the model
+  // keeps locked from lock_index on must never drop out.
+  localparam int STATUS_POLL_SAMPLES = 1000;
+
   task automatic reception_run(input string name, input bit rate_figure);
     realtime lock_time;
     realtime end_time;
+    logic [31:0] status;
+    logic [7:0] kept;
+    bit held;
+    bit middle_read;
+    int middle;
+    int polls;
+    int drops;
     int checked;
 
     start_case(case_or(name));
     wait_sample(lock_index);
     lock_time = $realtime;
     note($sformatf("%s: model lock sample %0d reached", name, lock_index));
+    kept = (model_unlock_last >= lock_index) ? enable_mask & ~model_unlocked : enable_mask;
+    wait_all_locked(name, enable_mask);
 
-    // Read status and the fade log while reception goes on
-    wait_sample((lock_index + adc.sample_count) / 2);
-    weight_check = 1'b1;
-    check_locked(name, enable_mask, 1'b1);
-    weight_check = 1'b0;
-    check_fade_log(name, 1);
-    check_newest_record(name, enable_mask);
-    if (adc.finished())
-      fail($sformatf("%s: signal too short for the status reads", name));
-
-    wait_end_of_signal();
+    // Poll the masks, and read status and the fade log once in the middle while reception goes on
+    middle = (lock_index + adc.sample_count) / 2;
+    held = 1'b1;
+    middle_read = 1'b0;
+    polls = 0;
+    drops = 0;
+    while (!adc.finished()) begin
+      if (!middle_read && adc.sample_index + STATUS_POLL_SAMPLES >= middle) begin
+        wait_sample(middle);
+        weight_check = 1'b1;
+        check_locked(name, enable_mask, 1'b1);
+        weight_check = 1'b0;
+        check_fade_log(name, 1);
+        check_newest_record(name, enable_mask);
+        if (adc.finished())
+          fail($sformatf("%s: signal too short for the status reads", name));
+        middle_read = 1'b1;
+        continue;
+      end
+      ring.read(ADDR_STATUS, status);
+      polls = polls + 1;
+      if (status[3] === 1'b1 && (status[15:8] & kept) === kept && (status[23:16] & kept) === kept) begin
+        held = 1'b1;
+      end else if (held) begin
+        fail($sformatf("%s: STATUS %08h at sample %0d, a subcarrier of %02h lost its lock or alignment",
+                       name, status, adc.sample_index, kept));
+        held = 1'b0;
+        drops = drops + 1;
+      end
+      wait_sample(adc.sample_index + STATUS_POLL_SAMPLES);
+    end
     end_time = $realtime;
+    note($sformatf("%s: %0d STATUS reads from lock to the end, subcarriers %02h held, %0d drops", name, polls,
+                   kept, drops));
+
     if (rate_figure)
       report_rate(lock_time, end_time);
     check_bits(name, lock_time, end_time, allowed_errors, 1'b1, checked);
@@ -1269,8 +1329,9 @@ module simrx_tb;
 
   // Restart reception with rx_reset and start the next stream once the core has its
   // configuration. config_loaded rises 70 ring edges after the edge that ends the frame
-  // clearing rx_reset, so the stream starts two edges later and the front ends take 13 or 14
-  // idle samples ahead of line 0 (idle_samples in run.txt).
+  // clearing rx_reset, so the stream starts two edges later and the front ends take 12 to 14
+  // idle samples ahead of line 0, as the clock phases fall (idle_samples in run.txt is the
+  // model's count).
   localparam int RESTART_EDGES = 72;
 
   task automatic restart_stream(input string what);
@@ -1282,6 +1343,33 @@ module simrx_tb;
     ring.read(ADDR_STATUS, status);
     if (status[0] !== 1'b1)
       fail($sformatf("%s: STATUS %08h, the stream started before config_loaded", what, status));
+  endtask
+
+  // A core restarted from its reset state raises rx_lock where the model does, for the number of
+  // idle samples that the clock phases gave the restart. The pad is seen 5 to 8 samples after the
+  // model's reference event, through the output register and the bench's sampling on adc_clk.
+  localparam int RESTART_LOCK_TOLERANCE = 20;
+
+  task automatic check_restart_lock(input string what, input int sample);
+    int nearest;
+    int distance;
+
+    if (restart_locks == 0)
+      return;
+    nearest = 0;
+    distance = sample - restart_lock_sample[0];
+    for (int i = 1; i < restart_locks; i++)
+      if ((sample > restart_lock_sample[i] ? sample - restart_lock_sample[i] : restart_lock_sample[i] - sample) <
+          (distance < 0 ? -distance : distance)) begin
+        nearest = i;
+        distance = sample - restart_lock_sample[i];
+      end
+    note($sformatf("%s: nearest model rx_lock at sample %0d with %0d idle samples, %0d samples apart", what,
+                   restart_lock_sample[nearest], restart_lock_idle[nearest], distance));
+    if (distance > RESTART_LOCK_TOLERANCE || distance < -RESTART_LOCK_TOLERANCE)
+      fail($sformatf("%s: rx_lock at sample %0d, %0d samples from the model's nearest (%0d with %0d idle samples), limit %0d",
+                     what, sample, distance, restart_lock_sample[nearest], restart_lock_idle[nearest],
+                     RESTART_LOCK_TOLERANCE));
   endtask
 
   // Wait for rx_lock after a restart, then check every later decision of the stream
@@ -1296,6 +1384,7 @@ module simrx_tb;
     end
     lock_time = $realtime;
     note($sformatf("%s: rx_lock at sample %0d, model lock at sample %0d", what, adc.sample_index, lock_index));
+    check_restart_lock(what, adc.sample_index);
     wait_end_of_signal();
     check_sequence(what, lock_time, $realtime, 0);
   endtask
@@ -2124,6 +2213,16 @@ module simrx_tb;
     ring.flush();
     configure_case();
     check_recovery("resets: after both", 1'b1);
+
+    // Reset the core with rx_reset, then play a clean stream that it must receive as the model does
+    // from reset. Loading the case ends the workload stream, and the core is still locked on it
+    // when the reset comes.
+    note("resets: rx_reset ahead of a clean stream");
+    wait_sample(adc.sample_index + random_range(10, 2000));
+    load_case("reset_lock");
+    configure_case();
+    restart_stream("reset_lock");
+    check_from_rx_lock("reset_lock");
   endtask
 
   // Resets in each ring cycle of a transfer between the ring and the core

@@ -420,6 +420,35 @@ def case_pilot(rng):
                 noise=CLEAN_NOISE, idle=PILOT_IDLE)
 
 
+# Subcarrier 2 alone received from an rx_reset that comes while the core is locked on another
+# stream. A core that starts from its reset state locks at the model's sample, so the testbench
+# checks the time of rx_lock. The clock phases at the restart decide how many idle samples the
+# front ends take ahead of line 0, and one sample more or less moves the lock-in by microseconds,
+# so the model gives rx_lock for each count from 11 to 15.
+RESET_LOCK_MASK = 0x04
+RESET_LOCK_PPM = -10.0
+RESET_LOCK_SAMPLES = 10000
+RESET_LOCK_IDLE = 13
+RESET_LOCK_IDLES = (11, 12, 13, 14, 15)
+
+
+def case_reset_lock(rng):
+    samples = RESET_LOCK_SAMPLES
+    bits = rng.integers(0, 2, stimulus.bit_count(samples, RESET_LOCK_PPM))
+    delay = float(rng.uniform(0, 600))
+    offset = float(rng.uniform(-1000, 1000))
+    phase = float(rng.uniform(0, 2 * math.pi))
+    amplitudes = [CLEAN_AMPLITUDE if (RESET_LOCK_MASK >> k) & 1 else 0 for k in range(N)]
+    lanes = lanes_for(amplitudes, [delay] * N, [offset] * N, [phase] * N)
+    signal = stimulus.synthesize(samples, bits, lanes, ppm=RESET_LOCK_PPM, noise_codes=CLEAN_NOISE, rng=rng,
+                                 rolloff=CLEAN_ROLLOFF)
+    config = simrx_model.Config(sc_enable=RESET_LOCK_MASK, agc_enable=False, manual_gain=16)
+    return dict(signal=signal, bits=bits, lanes=lanes, ppm=RESET_LOCK_PPM, config=config,
+                writes=[(ADDR_CONTROL, control_word(RESET_LOCK_MASK, 0, 16), 0)],
+                fading=['rolloff 1', 'restart by rx_reset'], noise=CLEAN_NOISE, idle=RESET_LOCK_IDLE,
+                lock_idles=RESET_LOCK_IDLES)
+
+
 # Clean subcarriers received from rx_reset that lose their signal for tens of milliseconds and then
 # get it back. A fade that long does not fit in signal.hex, so the file keeps the samples before the
 # fade and after the return, and the testbench plays noise alone in between (noise_span). The
@@ -526,6 +555,7 @@ CASE_BUILDERS = {
     'long_fade_one': (case_long_fade_one, 31),
     'long_fade_all': (case_long_fade_all, 32),
     'fade_hold': (case_fade_hold, 35),
+    'reset_lock': (case_reset_lock, 12),
 }
 for run, entry in enumerate(LOCK_EDGE_RUNS):
     CASE_BUILDERS['lock_edge_%d' % run] = (functools.partial(case_lock_edge, run=run), entry[4])
@@ -754,6 +784,15 @@ def drop_idle(result, idle):
     return result
 
 
+def restart_rx_lock(stream, config, idle):
+    """Sample at which the model's rx_lock first rises with a number of idle samples ahead of line 0."""
+    zeros = np.zeros(idle, dtype=stream.dtype)
+    rises = rx_lock_edges(drop_idle(simrx_model.run(np.concatenate([zeros, stream]), config), idle))[0]
+    if not rises:
+        raise SystemExit('gen_cases: FAIL: the model does not raise rx_lock with %d idle samples' % idle)
+    return rises[0]
+
+
 def write_hex(path, values, digits):
     with open(path, 'w') as handle:
         handle.write('// %s\n' % HEADER)
@@ -818,6 +857,10 @@ def generate(name, verbose=True):
         combiner_module.soft_decision = divide
         LoopEngine.sample = engine_sample
     case['sums'] = sums if len(sums) == len(result.decisions) else None
+
+    # Find the model's rx_lock for every idle count that the testbench can give the restart
+    if 'lock_idles' in case:
+        case['rx_lock_samples'] = [(idle, restart_rx_lock(stream, config, idle)) for idle in case['lock_idles']]
 
     # Keep the decisions before a long fade in the expected stream, and summarize those after it
     if 'span' in case:
@@ -900,6 +943,8 @@ def write_case(name, case, result, values, sent, first, inverted, errors, locked
         lines.append('return_decisions %d' % back['decisions'])
         lines.append('return_first_bit %d' % back['first'])
         lines.append('return_inverted %d' % (1 if back['inverted'] else 0))
+    for idle, sample in case.get('rx_lock_samples', []):
+        lines.append('restart_rx_lock %d %d' % (idle, sample))
     if 'correction_reads' in case:
         lines.append('correction_reads %d %d' % case['correction_reads'])
         for k, fields in sorted(case['model_corrections'].items()):
