@@ -31,12 +31,13 @@ proc report_worst_clock_load {label} {
 }
 report_worst_clock_load "routed"
 
-# Repair clock pin slew, setup and hold
+# Repair clock pin slew, the drivers of slew misses, setup and hold
 # Setup is repaired by sizing alone, which keeps every extracted wire. In trials a rebuffering move stopped with
 # RSZ-0074 on a net whose global route the last pass had left incomplete, and a buffer removal crashed the tool.
 set before [cell_places]
 global_route -start_incremental
 repair_clock_slew $eco_clock_slew_target_ns sinks
+puts "strengthened drivers of slew misses: [strengthen_drivers [limit_drivers eco_routed slew]]"
 delay_split_data $before eco_routed
 repair_timing -setup -setup_margin $eco_setup_margin_ns -skip_pin_swap -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -verbose

@@ -21,7 +21,7 @@ global_route -start_incremental
 # repair puts delay cells on its trunk. A buffer after such a cell takes its load. Only capacitance misses are
 # taken, since a functional net's slow driver is the functional ECO's, and the hold repair below follows, because
 # a buffer after a delay cell shortens the path that the cell was placed on.
-set drivers [capacitance_drivers eco_shift]
+set drivers [limit_drivers eco_shift capacitance]
 puts "drivers over their capacitance limit in shift: [dict size $drivers],\
   [strengthen_drivers $drivers buffer]"
 

@@ -655,30 +655,37 @@ proc repairable_driver {iterm} {
   return [expr {![string match sg13g2_tie* [$master getName]]}]
 }
 
-# List the repairable drivers of nets over their capacitance limit, as a dict keyed by driver
-proc capacitance_drivers {label} {
+# List the repairable drivers of nets with a pin over its slew or capacitance limit, as a dict keyed by driver
+# A slew miss is reported at the load pin, where an SRAM input's limit of 0.595 ns at the slow corner lies below the
+# drivers' own: in one run a sg13g2_sdfrbpq_1 across an SRAM channel gave 0.615 ns at an A_WEN pin, which the
+# resizer found and could not rebuffer on extracted wires.
+proc limit_drivers {label check} {
   set drivers [dict create]
-  set report [file join [stage_dir eco] ${label}_capacitance_before.txt]
-  report_check_types -max_capacitance -violators > $report
+  set report [file join [stage_dir eco] ${label}_${check}_before.txt]
+  report_check_types -max_$check -violators > $report
   set channel [open $report]
   foreach line [split [read $channel] \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    set iterm [$net getFirstOutput]
     if {[repairable_driver $iterm]} {
-      dict set drivers $iterm capacitance
+      dict set drivers $iterm $check
     }
   }
   close $channel
+  puts "drivers of nets over a pin's $check limit: [dict size $drivers]"
   return $drivers
 }
 
-# Strengthen the drivers whose output slew at the slow corner passes a limit, and the drivers of capacitance misses
+# Strengthen the drivers whose output slew at the slow corner passes a limit, and the drivers of slew and capacitance
+# misses
 # On extracted wires repair_design and repair_timing cannot rebuffer a net (RSZ-0075), and the kit's complex gates
 # come in one size only, so a single gate that drives a net across an SRAM channel keeps slews of 2 to 3 ns.
 proc repair_weak_drivers {limit} {
-  set drivers [capacitance_drivers eco]
+  set drivers [dict merge [limit_drivers eco slew] [limit_drivers eco capacitance]]
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
@@ -687,7 +694,7 @@ proc repair_weak_drivers {limit} {
       dict set drivers $iterm $slew
     }
   }
-  puts "weak drivers over $limit ns or over their capacitance limit: [dict size $drivers],\
+  puts "weak drivers over $limit ns or over a slew or capacitance limit: [dict size $drivers],\
     [strengthen_drivers $drivers]"
 }
 
