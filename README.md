@@ -21,6 +21,17 @@ runs). Release run release-11, the sign-off command's release run on flow-11's f
 clone of 6e6ba52 with the locked limits beside it and the new bench cases, gives `SIGNOFF PASS
 simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Release 1.3).
 
+The RTL at the head of main differs from dc5903e, the commit that flow-11 built, by the carrier
+loop's frequency-correction hold (commit e159ffe; Ibisbill-SIMRX specification, sections Loop engine
+and Loop gains), and the flow differs by the ECO's repair of slew misses at load pins (commit
+7e5ccf7). The last finished and signed-off layout is flow-11's, of commit dc5903e. Release 1.3
+still loses lock for good after a fade of about 20 ms: its frequency correction drifts through the
+fade beyond the carrier loop's pull-in, so that a subcarrier, or the whole receiver after a beam
+interruption, does not lock again when the signal returns (record
+`r19_carrier_hold_through_fades.rst`). Run flow-12, the layout of e159ffe, reached the filled GDS
+and the views and failed the sign-off command's electrical item on one SRAM input's slew; its
+sign-off command did not finish.
+
 Release 1.3 changes the timing loop's acquisition and lock rules (Ibisbill-SIMRX specification,
 sections Loop engine and Loop gains), because release 1.2's loop dropped or doubled a symbol in some
 lock-ins near the edges of the plus or minus 1,000 ppm tolerance and after fades. A subcarrier now
@@ -274,8 +285,10 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 10 minutes here): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | The test command (about 17 minutes here: 1,018 s in the CI of the last landing): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the long fades, the event comparison, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | The bench under sign-off |
+| `make long-fades` | The 30 ms fade of one subcarrier and the 20 ms fade of all five on the RTL (cases long_fade_one and long_fade_all, outside the sign-off bench for their length; about 2.5 minutes) |
+| `make event-compare` | The loop engine's symbol events and NCO updates in the RTL against the reference model on the workload, ppm and subset cases |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
 | `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 3 hours 21 minutes to the GDS and the views, 5 hours 26 minutes in all here on 8 threads (run flow-10) |
 | `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, 23 to 43 minutes here) in the background beside them |
