@@ -367,3 +367,24 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - 0 counted; SIGNOFF PASS (30 passed, lock and record included); mutants 27 of 30 and 16 of 20 with the new cases; release 1.3
      - as flow-11
      - ``r18_timing_loop_lock_rules.rst``
+   * - flow-12
+     - e159ffe (``make signoff`` from a clean clone)
+     - filled GDS and views; the sign-off command, run from a clone of 962234b on its files, did not
+       finish
+     - -0.05 at detailed placement; +0.155 on the ECO's extraction
+     - 0.00
+     - +0.050 fast (ECO's extraction)
+     - not read
+     - electrical failed on one slew (0.6154 ns at an SRAM A_WEN pin against 0.5952); no verdict
+     - 75,946 at synthesis (same RTL and synthesis as flow-13)
+     - ``r19_carrier_hold_through_fades.rst``
+   * - flow-13
+     - 7e5ccf7 (``make signoff`` from a clean clone, locked limits beside it)
+     - filled GDS, views, whole sign-off, own checks, view check
+     - -0.05 at detailed placement; +0.151 on the ECO's extraction; sign-off slack group passes
+     - 0.00
+     - +0.050 fast in func and shift (ECO's extraction)
+     - not read
+     - routing fails on 4 Metal2 spacing markers at widened trunk tapers; the kit's deck reports 3 M2.b and 1 M2.e there; not signed off
+     - 75,946 at synthesis
+     - ``r19_carrier_hold_through_fades.rst``

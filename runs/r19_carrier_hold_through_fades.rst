@@ -177,3 +177,103 @@ a slew miss at a load pin, where an SRAM input's limit is lower than a driver's,
 Commit 7e5ccf7 gives the driver of every net with a pin over its slew limit a buffer, or the next
 size, in the ECO and in both passes of its repair on the routed wires; nothing else of the RTL,
 constraints or flow changes.
+
+Layout flow-13
+--------------
+
+Flow-13 is ``make signoff`` from a fresh clone of 7e5ccf7 (8 threads) with a copy of the locked
+limits beside the clone, started at 22:27 UTC on 2026-12-28. Synthesis to the filled GDS took 4
+hours 37 minutes and the views 5 minutes; the sign-off command started at 03:09 UTC, and its DRC item had not ended at 05:25 UTC, when this
+was written. Up to
+the ECO it repeats flow-12: worst setup slack -0.05 ns at placement. The first ECO session found the
+slew miss of flow-12 and buffered its driver:
+
+.. code-block:: text
+
+   u_core.g_align[1].u_align.u_macro/A_WEN    0.60    0.62   -0.03 (VIOLATED)
+   drivers of nets over a pin's slew limit: 1
+   drivers of nets over a pin's capacitance limit: 3
+   weak drivers over 1.0 ns or over a slew or capacitance limit: 218, resized 42 buffered 176 kept 0
+
+Both passes of the repair on the routed wires then found no slew miss. On the flow's own extraction
+the ECO ended with +0.151 ns of setup at the slow corner and +0.050 ns of hold at the fast corner in
+functional mode, and +0.050 ns of hold at the fast corner in shift.
+
+The sign-off command (``-j 8 --record``) had reported every group but drc:
+
+.. code-block:: text
+
+   N/A   rebuilt, frozen
+   PASS  lock 2/2, design 14/14, size 2/2, placement 3/3, structure 7/7, antenna 1/1, equiv 6/6,
+         crossings 16/16, grid 11/11, bench 17/17, parasitics 3/3, electrical 28/28, slack 57/57,
+         corners 15/15, macros 11/11, constrained 26/26, exceptions 3/3, clocks 33/33, sdc 31/31,
+         coverage 3/3, power 5/5, lvs 24/24, ir 2/2, gatesim 24/24, rtl 7/7, mutants 2/2
+   FAIL  routing 4 of 5 items passed
+         fail rules/Metal_Spacing/Metal2: 4 in build/signoff/simrx/routing/violations.txt
+
+The mutants group leaves the same survivors as before (6, 12, 29 and 99, 100, 105, 109). In the
+gate-level runs, fade_hold on the synthesis and final netlists, in all four runs of test=relock
+on each, reads the correction 0 before the fade and near its end (model 0), regains rx_lock 27.7
+us after the return and decides every bit after it:
+
+.. code-block:: text
+
+   BENCH 4016.9 us: fade_hold: near the end of the fade: SC_STATUS_3 00000000 read from sample 172840, frequency correction 0 (model 0), 0 before the fade
+   BENCH 4059.7 us: fade_hold: rx_lock 27.7 us after the return, at sample 177606, model at sample 177398
+   BENCH 4332.1 us: fade_hold: after the return: decisions 4772 to 5315 against the transmitted bits: 0 jumps, 0 turns, 0 bit errors (allowed 0)
+
+``make long-fades`` from a clean clone of 7e5ccf7 (its RTL equals e159ffe's) gives the lines of
+e159ffe above again, ``long_fade_sim: PASS in 226 s``.
+
+The routing and DRC items fail on three places of Metal2 near the clock root, in the sign-off
+command's router check and in the kit's deck alike:
+
+.. code-block:: text
+
+   Metal Spacing/Metal2: clock_balance_0_net and u_core.g_front_end[2].u_front_end.u_cic.integrator3_i[0] at 1723.010 882.812 um
+   Metal Spacing/Metal2: clock_balance_0_net at 1722.492 882.862 um
+   Metal Spacing/Metal2: clock_trunk_net and net4811 at 1728.770 889.980 um
+   Metal Spacing/Metal2: clock_trunk_net and net4811 at 1728.770 890.400 um
+   M2.b edge-pair: (1723.1,882.532;1723.1,882.985)|(1722.92,883.093;1722.92,882.64)
+   M2.b edge-pair: (1722.52,883.04;1722.52,883.288)|(1722.465,883.085;1722.465,883.04)
+   M2.b edge-pair: (1728.86,889.672;1728.86,891.128)|(1728.68,891.02;1728.68,889.78)
+   M2.e edge-pair: (1728.86,889.621;1728.86,891.179)/(1728.68,891.02;1728.68,889.78)
+
+Each lies at a pin access taper of a clock trunk net that the flow widened to the trunk rule after
+routing (``widen_trunk_tapers`` in ``flow/lib/backend.tcl``). The router leaves a ruled net at
+default width (0.2 um) within three track pitches of a cell pin and may route another net on the
+next track there; widened to 0.4 um, the taper comes within 0.18 um of that wire, where Metal2
+needs 0.21 um. The flow checks a 5 um box around every widened taper with the router's checker
+and stops on any marker, and it found none. Probes on flow-13's finish database, run by hand and
+not part of the flow, show why:
+
+* ``drt::check_drc`` over the box (1718, 878) to (1733, 895) um of the finish database gives no
+  marker, also with the non-default rules taken off the nets.
+* The same check after one widened taper of ``clock_balance_0_net`` is added again as a plain
+  rectangle on the net's wire (``dbWireEncoder`` addRect, the same 0.4 um shape) gives the marker
+  against ``integrator3_i[0]`` at (1722.92, 882.64) to (1723.10, 882.985) um.
+
+So the router's checker reads the widened taper, a ruled path that starts at a junction of the
+net's wire, at the router's default width and does not see the widening, while the DEF and the GDS
+carry it at 0.4 um. The same blindness lets a later ECO session route a neighbour next to an
+already widened taper. Flow-11's layout has the same widening and passed, so the fault depends on
+where the ECO places the clock balance buffers and their neighbours.
+
+A mend has to make the widened shapes visible to the router, for example as rectangles on the net's
+wire, and then move the neighbours that a marker names before the check; it was not written or run
+in this record. Flow-13's own checks ran after the command:
+
+Flow-13's own ``make own-checks`` and ``make check-views`` run after the command and had not run
+when this was written. The own checks run beside it from a second clone of 7e5ccf7 on flow-13's
+files had given: scan shift ``SCAN SHIFT PASS chains 4 lengths 2404 2405 2405 2405 cycles 9620``;
+BIST ``done_ns 18447.7 fail 0`` with the kit's model and ``fail 1`` with the faulty one;
+four-state 3,202 checks; pinout; utilization 61.38%; clock trunks 68 segments on 8 nets at twice
+minimum width (1 pad pin access segment at the router's width); routing layers on 87,885 nets;
+clock-tree slew; TopMetal2 spacing, all passing. Static IR, supply EM, the carrier loop latency and
+the stricter antenna deck had not ended. The spare item of the floorplan check on flow-13's final
+database gives 98 groups, the farthest row point 219.4 um away.
+
+No ECO script or metal patch was written for flow-12 or flow-13, so none is left in the tree.
+
+Pictures of flow-13's finish GDS, written by ``scripts/layout_picture.py`` (``make picture`` with
+other output names): ``r19_plan.png`` (plan view without fill) and ``r19_layout.png`` (with fill).

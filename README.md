@@ -24,13 +24,20 @@ simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Rele
 The RTL at the head of main differs from dc5903e, the commit that flow-11 built, by the carrier
 loop's frequency-correction hold (commit e159ffe; Ibisbill-SIMRX specification, sections Loop engine
 and Loop gains), and the flow differs by the ECO's repair of slew misses at load pins (commit
-7e5ccf7). The last finished and signed-off layout is flow-11's, of commit dc5903e. Release 1.3
-still loses lock for good after a fade of about 20 ms: its frequency correction drifts through the
-fade beyond the carrier loop's pull-in, so that a subcarrier, or the whole receiver after a beam
-interruption, does not lock again when the signal returns (record
-`r19_carrier_hold_through_fades.rst`). Run flow-12, the layout of e159ffe, reached the filled GDS
-and the views and failed the sign-off command's electrical item on one SRAM input's slew; its
-sign-off command did not finish.
+7e5ccf7). The last signed-off layout is flow-11's, of commit dc5903e. Release 1.3 still loses lock
+for good after a fade of about 20 ms: its frequency correction drifts through the fade beyond the
+carrier loop's pull-in, so that a subcarrier, or the whole receiver after a beam interruption, does
+not lock again when the signal returns (record `r19_carrier_hold_through_fades.rst`).
+
+The head's RTL has a finished layout that is not signed off: run flow-13, `make signoff` from a
+fresh clone of 7e5ccf7, reached the filled GDS and the views. Its sign-off command fails the
+routing item on three places of Metal2 near the clock root, where a clock trunk's pin access taper,
+widened to the trunk rule after routing, lies 0.18 um from a wire on the next track (0.21 um is the
+least spacing), and the kit's deck in its DRC item reports the same places (M2.b three times, M2.e
+once) in the part of the deck that had ended. The command had not given its verdict line when this
+was written, with DRC still running; every other group had reported and passed, the bench (17 of
+17, case fade_hold among them) and the gate-level runs (24 of 24) included (section Layout of the
+head, record `r19_carrier_hold_through_fades.rst`).
 
 Release 1.3 changes the timing loop's acquisition and lock rules (Ibisbill-SIMRX specification,
 sections Loop engine and Loop gains), because release 1.2's loop dropped or doubled a symbol in some
@@ -61,8 +68,11 @@ and record `r16_reception_fixes_and_release_1_2.rst` gives four more: the timing
 limited to the stated plus or minus 1,000 ppm tolerance and both loop integrators hold on limited
 samples, a rejected alignment search keeps the alignment, the ring answers SC_STATUS of absent
 subcarriers itself, and a strobe that follows a midpoint is issued behind it. Record
-`r18_timing_loop_lock_rules.rst` gives the last: the timing loop's acquisition and lock rules, after
-simulations showed symbols dropped and doubled within the timing tolerance.
+`r18_timing_loop_lock_rules.rst` gives the timing loop's acquisition and lock rules, after
+simulations showed symbols dropped and doubled within the timing tolerance, and record
+`r19_carrier_hold_through_fades.rst` the last, which no signed-off layout holds yet: the hold of the
+frequency correction without signal, after simulations showed lock lost for good after fades of
+about 20 ms.
 
 ## Targets and results
 
@@ -168,6 +178,28 @@ Weaknesses found and not failing:
   near flow-10's (0.831% and 0.841% there). The cause of that local drop was not looked into.
 - DRC notes the recommended rule Pad.fR inside the kit's pad cells, not counted.
 - The timing models in the views cover functional mode only.
+
+## Layout of the head
+
+Flow-13 is `make signoff` from a fresh clone of 7e5ccf7 (8 threads) with a copy of the locked limits
+beside the clone: 4 hours 37 minutes from synthesis to the filled GDS, 5 minutes for the views, and
+the sign-off command from 03:09 UTC on. Its figures below come from that command's group lines and
+from the project's own checks run beside it (`make own-checks` from a second clone of 7e5ccf7 on
+flow-13's final database, GDS, netlist, parasitics and currents); flow-13's own `make own-checks`
+and `make check-views` run after the command and had not run when this was written. It is not a
+signed-off layout.
+
+| Item | Result on flow-13 |
+|---|---|
+| Sign-off command groups | pass: lock, design, size, placement, structure, antenna, equiv, crossings, grid, bench (17 of 17), parasitics, electrical (28 of 28), slack (57 of 57), corners, macros, constrained, exceptions, clocks (33 of 33), sdc, coverage, power, lvs (24 of 24), ir, gatesim (24 of 24), rtl, mutants; fail: routing (4 of 5 items: 4 Metal2 spacing markers); drc not ended when this was written, its back-end deck reporting 3 M2.b and 1 M2.e at the same places and 811 Pad.fR inside the pad cells |
+| Cause of the routing miss | the flow widens each clock trunk's pin access taper to the trunk rule after routing and checks the widened places with the router's checker, which reads the widened ruled path at default width and sees no marker; on flow-13's finish database the same shape added as a plain rectangle gives the marker (record `r19_carrier_hold_through_fades.rst`). No mend is written yet |
+| ECO (flow's own extraction) | the slew miss of flow-12 at an SRAM A_WEN pin (0.62 ns against 0.60) buffered in the first session; setup +0.151 ns at slow, hold +0.050 ns at fast in func and in shift |
+| Bench on the RTL and the netlists | fade_hold in test=relock on the synthesis and final netlists: correction 0 before the fade and near its end (model 0), rx_lock 27.7 us after the return, 0 bit errors |
+| Long fades on 7e5ccf7's RTL (`make long-fades`) | long_fade_one: rx_lock 23.1 us after the 30 ms fade, decisions 442 to 2396 with 0 bit errors; long_fade_all: rx_lock 21.4 us after the 20 ms fade, 0 bit errors; PASS in 226 s |
+| Own checks beside flow-13 that had ended | scan shift (chains 2,404 and 3 x 2,405, 9,620 cycles), BIST (fail 0 with the kit's model, 1 with the faulty one, done 18,447.7 ns), four-state (3,202 checks), pinout, utilization 61.38% (within 62%), clock trunks (68 segments on 8 nets, 1 pad pin access segment at the router's width), routing layers (87,885 nets), clock-tree slew, TopMetal2 spacing: all pass |
+| Own checks beside flow-13 not ended when this was written | static IR, supply EM, carrier loop latency, stricter antenna deck |
+| Spare cells within reach of every row | 98 groups, farthest row point 219.4 um away (spare item of the floorplan check on flow-13's final database) |
+| Cells at synthesis | 75,946 (73,952 in flow-11), for the two 17-bit estimates of five subcarriers |
 
 ## Release 1.3
 
