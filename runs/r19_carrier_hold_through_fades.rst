@@ -270,8 +270,8 @@ BIST ``done_ns 18447.7 fail 0`` with the kit's model and ``fail 1`` with the fau
 four-state 3,202 checks; pinout; utilization 61.38%; clock trunks 68 segments on 8 nets at twice
 minimum width (1 pad pin access segment at the router's width); routing layers on 87,885 nets;
 clock-tree slew; TopMetal2 spacing; the stricter antenna deck (``pass antenna_strict: no gate over
-200 and no other marker``, 45 minutes on 4 threads), all passing. The carrier loop latency check was
-still building its bench. Static IR and supply EM stopped at once (``no input .../report.json``,
+200 and no other marker``, 45 minutes on 4 threads), all passing. The carrier loop latency check
+gives ``pass loop_latency: every NCO update within 11 cycles of its decimated sample, limit 12``. Static IR and supply EM stopped at once (``no input .../report.json``,
 ``no workload powers``), since they read the report that the command writes at its end; they count
 as not run. The spare item of the floorplan check on flow-13's final
 database gives 98 groups, the farthest row point 219.4 um away.

@@ -196,8 +196,8 @@ signed-off layout.
 | ECO (flow's own extraction) | the slew miss of flow-12 at an SRAM A_WEN pin (0.62 ns against 0.60) buffered in the first session; setup +0.151 ns at slow, hold +0.050 ns at fast in func and in shift |
 | Bench on the RTL and the netlists | fade_hold in test=relock on the synthesis and final netlists: correction 0 before the fade and near its end (model 0), rx_lock 27.7 us after the return, 0 bit errors |
 | Long fades on 7e5ccf7's RTL (`make long-fades`) | long_fade_one: rx_lock 23.1 us after the 30 ms fade, decisions 442 to 2396 with 0 bit errors; long_fade_all: rx_lock 21.4 us after the 20 ms fade, 0 bit errors; PASS in 226 s |
-| Own checks beside flow-13 that had ended | scan shift (chains 2,404 and 3 x 2,405, 9,620 cycles), BIST (fail 0 with the kit's model, 1 with the faulty one, done 18,447.7 ns), four-state (3,202 checks), pinout, utilization 61.38% (within 62%), clock trunks (68 segments on 8 nets, 1 pad pin access segment at the router's width), routing layers (87,885 nets), clock-tree slew, TopMetal2 spacing, stricter antenna deck (no gate over 200, 45 minutes on 4 threads): all pass |
-| Own checks beside flow-13 not done when this was written | carrier loop latency (still building its bench); static IR and supply EM failed to run beside the command, since they read the command's report.json, which it writes at its end, so they count as not run |
+| Own checks beside flow-13 that had ended | scan shift (chains 2,404 and 3 x 2,405, 9,620 cycles), BIST (fail 0 with the kit's model, 1 with the faulty one, done 18,447.7 ns), four-state (3,202 checks), pinout, utilization 61.38% (within 62%), clock trunks (68 segments on 8 nets, 1 pad pin access segment at the router's width), routing layers (87,885 nets), clock-tree slew, TopMetal2 spacing, stricter antenna deck (no gate over 200, 45 minutes on 4 threads), carrier loop latency (every NCO update within 11 cycles of its decimated sample, limit 12): all pass |
+| Own checks beside flow-13 not done | static IR and supply EM failed to run beside the command, since they read the command's report.json, which it writes at its end, so they count as not run |
 | Spare cells within reach of every row | 98 groups, farthest row point 219.4 um away (spare item of the floorplan check on flow-13's final database) |
 | Cells at synthesis | 75,946 (73,952 in flow-11), for the two 17-bit estimates of five subcarriers |
 
