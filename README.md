@@ -187,7 +187,8 @@ the sign-off command from 03:09 UTC on. Its figures below come from that command
 from the project's own checks run beside it (`make own-checks` from a second clone of 7e5ccf7 on
 flow-13's final database, GDS, netlist, parasitics and currents); flow-13's own `make own-checks`
 and `make check-views` run after the command and had not run when this was written. It is not a
-signed-off layout.
+signed-off layout: `signoff/pending` holds its routing and DRC misses, with their figures and
+cause.
 
 | Item | Result on flow-13 |
 |---|---|
