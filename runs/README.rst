@@ -380,7 +380,8 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - ``r19_carrier_hold_through_fades.rst``
    * - flow-13
      - 7e5ccf7 (``make signoff`` from a clean clone, locked limits beside it)
-     - filled GDS, views, whole sign-off, own checks, view check
+     - filled GDS and views; every sign-off group but drc reported when the record was written; own
+       checks beside it from a second clone
      - -0.05 at detailed placement; +0.151 on the ECO's extraction; sign-off slack group passes
      - 0.00
      - +0.050 fast in func and shift (ECO's extraction)

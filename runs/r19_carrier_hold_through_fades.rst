@@ -183,10 +183,10 @@ Layout flow-13
 
 Flow-13 is ``make signoff`` from a fresh clone of 7e5ccf7 (8 threads) with a copy of the locked
 limits beside the clone, started at 22:27 UTC on 2026-12-28. Synthesis to the filled GDS took 4
-hours 37 minutes and the views 5 minutes; the sign-off command started at 03:09 UTC, and its DRC item had not ended at 05:25 UTC, when this
-was written. Up to
-the ECO it repeats flow-12: worst setup slack -0.05 ns at placement. The first ECO session found the
-slew miss of flow-12 and buffered its driver:
+hours 37 minutes and the views 5 minutes; the sign-off command started at 03:09 UTC, and its DRC
+item had not ended at 05:25 UTC, when this was written. Up to the ECO it repeats flow-12: worst
+setup slack -0.05 ns at placement. The first ECO session found the slew miss of flow-12 and
+buffered its driver:
 
 .. code-block:: text
 
