@@ -221,6 +221,18 @@ check-routing-layers-bad:
 	! CHECK_DB=$(LAYERS_BAD).odb $(OPENROAD) -no_init -exit scripts/check_routing_layers.tcl | tee $(LAYERS_BAD).log
 	grep -q '^FAIL routing_layers: 1 segments or vias outside Metal1 to Metal5, 0 nets not read' $(LAYERS_BAD).log
 
+# The flow's taper step on a small routed case with another net's wire beside a taper: without repair rounds it must
+# stop on the marker that names that net, and with the flow's rounds it must route that net again and leave none
+.PHONY: test-taper
+test-taper:
+	mkdir -p build/tests
+	TAPER_CASE=stop TEST_OUT=build/tests/taper_stop $(OPENROAD) -no_init -exit -log build/tests/taper_stop.log \
+	  scripts/tests/taper_beside_wire.tcl > /dev/null
+	grep '^TEST PASS' build/tests/taper_stop.log
+	TAPER_CASE=mend TEST_OUT=build/tests/taper_mend $(OPENROAD) -no_init -exit -log build/tests/taper_mend.log \
+	  scripts/tests/taper_beside_wire.tcl > /dev/null
+	grep '^TEST PASS' build/tests/taper_mend.log
+
 check-clock-slew:
 	CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl
 

@@ -40,6 +40,7 @@ step function signoff_step build/ci/function --only lock,design,bench,coverage,m
 step long-fades make long-fades
 step event-compare make event-compare
 step flow make flow-ci
+step taper make test-taper
 step early signoff_step build/ci/early --early build/flow/place_global/place_global.odb -j 8
 
 echo "ci: failed steps:${failures:- none}"

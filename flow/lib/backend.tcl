@@ -801,11 +801,10 @@ proc cell_places {} {
 # Unchanged cells are locked during legalization. The clock trunks are routed afresh with the changed nets: a trunk
 # that is read back into the router with its wide rule loses the taper of its pin segments, and its repair in place
 # can leave wire pieces out next to the pins without any marker.
-# List the segments of a ruled net that the router left at default width
-# The router tapers a ruled net to default width within three track pitches of each cell pin (its pin access
-# taper), and the trunk rule must hold up to the pins. Each segment is {layer junction x y end_x end_y}: it runs back
-# from the wire point with that junction id, at (end_x, end_y), to (x, y), which may be a via.
-proc default_width_segments {net} {
+# List the segments of a routed net, each as {ruled layer junction x y end_x end_y}
+# A segment runs back from the wire point with that junction id, at (end_x, end_y), to (x, y), which may be a via;
+# ruled is 1 where the path carries the net's non-default rule.
+proc wire_segments {net} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set segments {}
@@ -829,8 +828,8 @@ proc default_width_segments {net} {
       set point [lrange [$decoder getPoint] 0 1]
       set junction [$decoder getJunctionId]
       set points($junction) $point
-      if {!$ruled && [llength $previous] && $previous ne $point} {
-        lappend segments [list $layer $junction {*}$previous {*}$point]
+      if {[llength $previous] && $previous ne $point} {
+        lappend segments [list $ruled $layer $junction {*}$previous {*}$point]
       }
       set previous $point
     } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
@@ -841,20 +840,124 @@ proc default_width_segments {net} {
   return $segments
 }
 
-# Lay a ruled path over each pin access taper of the ruled nets, then check the widened places
-# The wide path starts at the taper's own wire point, so the net stays one connected wire. The router's own
-# checker judges a box 5 um around each one, and any marker stops the flow. Tapers within 5 um of a pad pin keep
-# the router's width, because the pad's own metal beside the pin leaves no room for the trunk rule.
-proc widen_trunk_tapers {folder} {
+# List the segments of a ruled net that the router left at default width, each as {layer junction x y end_x end_y}
+# The router tapers a ruled net to default width within three track pitches of each cell pin (its pin access
+# taper), and the trunk rule must hold up to the pins.
+proc default_width_segments {net} {
+  set found {}
+  foreach segment [wire_segments $net] {
+    if {![lindex $segment 0]} {
+      lappend found [lrange $segment 1 end]
+    }
+  }
+  return $found
+}
+
+# List the segments of a ruled net that carry its rule, each as {layer x1 y1 x2 y2}
+proc ruled_segments {net} {
+  set found {}
+  foreach segment [wire_segments $net] {
+    lassign $segment ruled layer junction x1 y1 x2 y2
+    if {$ruled} {
+      lappend found [list $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  return $found
+}
+
+
+# Tell whether a ruled segment on the same layer covers a segment from (x1, y1) to (x2, y2)
+proc segment_covered {layer x1 y1 x2 y2 ruled} {
+  foreach wide $ruled {
+    lassign $wide wide_layer wx1 wy1 wx2 wy2
+    if {$wide_layer ne $layer} continue
+    if {$x1 == $x2 && $wx1 == $wx2 && $wx1 == $x1 && min($wy1, $wy2) <= min($y1, $y2) &&
+        max($wy1, $wy2) >= max($y1, $y2)} {
+      return 1
+    }
+    if {$y1 == $y2 && $wy1 == $wy2 && $wy1 == $y1 && min($wx1, $wx2) <= min($x1, $x2) &&
+        max($wx1, $wx2) >= max($x1, $x2)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Read the markers of a router check report, each as {type layer {x1 y1 x2 y2} {net names} sources}
+# x and y are in microns. A block that cannot be read stops the flow.
+proc read_check_markers {report} {
+  set markers {}
+  set channel [open $report]
+  set type ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type:\s*(.*\S)} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> listed]} {
+      set sources [regexp -all -inline {\S+} $listed]
+    } elseif {[regexp {^\s*bbox\s*=\s*\(\s*([-0-9.eE]+),\s*([-0-9.eE]+)\s*\)\s*-\s*\(\s*([-0-9.eE]+),\s*([-0-9.eE]+)\s*\)\s*on\s+Layer\s+(\S+)} \
+        $line -> x1 y1 x2 y2 layer]} {
+      if {$type eq ""} {
+        close $channel
+        error "a marker box without its type in $report: $line"
+      }
+      set nets {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+      lappend markers [list $type $layer [list $x1 $y1 $x2 $y2] [lsort -unique $nets] $sources]
+      set type ""
+    } elseif {[string trim $line] ne ""} {
+      close $channel
+      error "an unread line in $report: $line"
+    }
+  }
+  close $channel
+  if {$type ne ""} {
+    error "a marker without its box in $report"
+  }
+  return $markers
+}
+
+# Check boxes (in database units) with the router's own checker, and return the markers of all of them
+# The router keeps the design that it read at its first command in a session, and a check in this session would
+# read the wires as they were then. The database is written and checked in a session of its own.
+proc check_boxes {boxes report} {
+  set stem [file rootname $report]
+  write_db $stem.odb
+  set channel [open $stem.boxes w]
+  puts $channel [join $boxes \n]
+  close $channel
+  file delete $report
+  exec env CHECK_DB=$stem.odb CHECK_BOXES=$stem.boxes CHECK_REPORT=$report CHECK_THREADS=$::threads \
+    [info nameofexecutable] -no_init -exit [file join $::project_root flow lib check_boxes.tcl] > $stem.log 2>@1
+  if {![file exists $report]} {
+    error "the router's check wrote no report, see $stem.log"
+  }
+  set markers [lsort -unique [read_check_markers $report]]
+  file delete $stem.odb
+  return $markers
+}
+
+# Lay the trunk rule over the pin access tapers that the router left at default width
+# Each taper gets a ruled path from its own wire point, which keeps the net one connected wire and tells the
+# extractor and the trunk check its width, and the same widened shape again as a rectangle on the net's wire. The
+# router and its checker read a ruled path that starts at a junction at default width; the rectangle is what they
+# see at the real width, in this session and in any later one. Tapers within 5 um of a pad pin keep the router's
+# width, because the pad's own metal beside the pin leaves no room for the trunk rule; tapers that a ruled segment
+# of the net already covers are left alone. Returns the boxes 5 um around the widened tapers.
+proc widen_open_tapers {} {
   set boxes {}
-  set at_pads 0
+  set ::tapers_at_pads 0
   foreach net [rule_nets] {
+    set ruled [ruled_segments $net]
     set segments {}
     foreach segment [default_width_segments $net] {
       lassign $segment layer junction x y end_x end_y
       if {[near_pad_pin $net $x $y [dbu 5.0]] || [near_pad_pin $net $end_x $end_y [dbu 5.0]]} {
-        incr at_pads
-      } else {
+        incr ::tapers_at_pads
+      } elseif {![segment_covered $layer $x $y $end_x $end_y $ruled]} {
         lappend segments $segment
       }
     }
@@ -863,24 +966,93 @@ proc widen_trunk_tapers {folder} {
     set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]
     foreach segment $segments {
-      lassign $segment layer junction x y
+      lassign $segment layer junction x y end_x end_y
+      set half [expr {[[$ndr getLayerRule $layer] getWidth] / 2}]
       $encoder newPath $junction ROUTED [$ndr getLayerRule $layer]
       $encoder addPoint $x $y
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $end_x $end_y
+      $encoder addRect [expr {min($x, $end_x) - $half - $end_x}] [expr {min($y, $end_y) - $half - $end_y}] \
+        [expr {max($x, $end_x) + $half - $end_x}] [expr {max($y, $end_y) + $half - $end_y}]
       lappend boxes [list [expr {$x - 5000}] [expr {$y - 5000}] [expr {$x + 5000}] [expr {$y + 5000}]]
     }
     $encoder end
   }
-  set markers 0
-  set report [file join $folder taper_drc.rpt]
-  foreach box $boxes {
-    drt::check_drc -box $box -output_file $report
-    set channel [open $report]
-    incr markers [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
+  return $boxes
+}
+
+# Widen the pin access tapers of the ruled nets, then clear what the router's checker finds around them
+# A marker between a widened taper and a net without a rule moves that net: its wire is dropped and the router
+# routes it again, now beside the taper at its real width. A marker within one ruled net (a notch that the wider
+# taper leaves against the net's own wire) is filled with the net's metal over the marker's box. A trunk that the
+# reroute rips up comes back tapered, and its tapers are widened again. After the rounds, any marker left in the
+# boxes, or one against a ruled net, a supply or a cell, stops the flow. ::taper_repair_rounds sets the rounds.
+proc widen_trunk_tapers {folder} {
+  if {![info exists ::taper_repair_rounds]} {
+    set ::taper_repair_rounds 3
   }
-  puts "widened [llength $boxes] pin access tapers to the trunk rule, left $at_pads at pad pins, $markers markers around them"
-  if {$markers} {
-    error "$markers routing markers around the widened tapers"
+  set report [file join $folder taper_drc.rpt]
+  set block [ord::get_db_block]
+  set boxes [widen_open_tapers]
+  set widened [llength $boxes]
+  set at_pads $::tapers_at_pads
+  set markers [check_boxes $boxes $report]
+  set first [llength $markers]
+  set moved {}
+  set filled 0
+  for {set round 0} {$round < $::taper_repair_rounds && [llength $markers]} {incr round} {
+    set neighbours [dict create]
+    foreach marker $markers {
+      lassign $marker type layer rect nets sources
+      set others [lmap name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} continue
+        set net
+      }]
+      foreach net $others {
+        dict set neighbours [$net getName] $net
+      }
+      set only_nets [expr {[llength $sources] && [llength [lsearch -all -inline -not -regexp $sources {^net:}]] == 0}]
+      if {![llength $others] && [llength $nets] == 1 && $only_nets} {
+        set net [$block findNet [lindex $nets 0]]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+          lassign $rect x1 y1 x2 y2
+          set encoder [odb::dbWireEncoder]
+          $encoder append [$net getWire]
+          $encoder newPath [[$block getTech] findLayer $layer] ROUTED
+          set px [dbu $x1]
+          set py [dbu $y1]
+          $encoder addPoint $px $py
+          $encoder addRect 0 0 [expr {[dbu $x2] - $px}] [expr {[dbu $y2] - $py}]
+          $encoder end
+          incr filled
+        }
+      }
+    }
+    if {[dict size $neighbours]} {
+      puts "taper round $round: routing again [join [dict keys $neighbours] {, }]"
+      lappend moved {*}[dict keys $neighbours]
+      drop_wires [dict values $neighbours]
+      set route_report [file join $folder taper_route_drc.rpt]
+      detailed_route -verbose 1 -output_drc $route_report
+      route_broken_trunks [list -verbose 1 -output_drc $route_report]
+      set routed [read_check_markers $route_report]
+      if {[llength $routed]} {
+        error "the router left [llength $routed] markers after routing the taper neighbours again"
+      }
+      lappend boxes {*}[widen_open_tapers]
+    }
+    set markers [check_boxes $boxes $report]
+  }
+  puts [format "widened %d pin access tapers to the trunk rule, left %d at pad pins; %d markers around them at\
+    first, %d nets routed again (%s), %d notches filled, %d markers left" $widened $at_pads $first \
+    [llength [lsort -unique $moved]] [join [lsort -unique $moved] {, }] $filled [llength $markers]]
+  foreach marker $markers {
+    lassign $marker type layer rect nets sources
+    puts "  marker left: $type on $layer at $rect: $sources"
+  }
+  if {[llength $markers]} {
+    error "[llength $markers] routing markers around the widened tapers"
   }
 }
 
