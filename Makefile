@@ -225,6 +225,7 @@ check-routing-layers-bad:
 # stop on the marker that names that net, and with the flow's rounds it must route that net again and leave none
 .PHONY: test-taper
 test-taper:
+	rm -rf build/tests/taper_stop build/tests/taper_mend
 	mkdir -p build/tests
 	TAPER_CASE=stop TEST_OUT=build/tests/taper_stop $(OPENROAD) -no_init -exit -log build/tests/taper_stop.log \
 	  scripts/tests/taper_beside_wire.tcl > /dev/null

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] lib common.tcl]
 source [file join [file dirname [info script]] lib backend.tcl]
 set block [open_stage route_detail -corners 1 -layers $route_signal_layers -dont_use $backend_dont_use]
 set folder [stage_dir eco]
+# The taper segments that stay at the router's width are found again in this first session
+file delete -force [file join $folder taper_kept.txt]
 
 # Read the routed wires' parasitics
 # They were extracted at the end of detailed routing, because extract_parasitics rewrites the router's wires in a

@@ -940,16 +940,56 @@ proc check_boxes {boxes report} {
   return $markers
 }
 
+# Name a taper segment by its net, layer and end points, in either direction
+proc taper_key {net layer x1 y1 x2 y2} {
+  if {$x2 < $x1 || ($x2 == $x1 && $y2 < $y1)} {
+    lassign [list $x2 $y2 $x1 $y1] x1 y1 x2 y2
+  }
+  return [list $net $layer $x1 $y1 $x2 $y2]
+}
+
+# Read and write the taper segments that stay at the router's width, one key a line
+# The first ECO session starts the file afresh; later sessions read it, so that their first widening leaves the
+# same segments.
+proc read_kept_tapers {file} {
+  set ::taper_kept [dict create]
+  if {![file exists $file]} {
+    return
+  }
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 6} {
+      close $channel
+      error "an unread line in $file: $line"
+    }
+    dict set ::taper_kept $line 1
+  }
+  close $channel
+}
+
+proc write_kept_tapers {file} {
+  set channel [open $file w]
+  foreach key [dict keys $::taper_kept] {
+    puts $channel $key
+  }
+  close $channel
+}
+
 # Lay the trunk rule over the pin access tapers that the router left at default width
 # Each taper gets a ruled path from its own wire point, which keeps the net one connected wire and tells the
 # extractor and the trunk check its width, and the same widened shape again as a rectangle on the net's wire. The
 # router and its checker read a ruled path that starts at a junction at default width; the rectangle is what they
 # see at the real width, in this session and in any later one. Tapers within 5 um of a pad pin keep the router's
 # width, because the pad's own metal beside the pin leaves no room for the trunk rule; tapers that a ruled segment
-# of the net already covers are left alone. Returns the boxes 5 um around the widened tapers.
+# of the net already covers are left alone, and so are the segments in ::taper_kept (see widen_trunk_tapers).
+# Each widened segment is added to ::taper_widened as {net layer x1 y1 x2 y2 half-width}. Returns the boxes 5 um
+# around the widened tapers.
 proc widen_open_tapers {} {
   set boxes {}
   set ::tapers_at_pads 0
+  if {![info exists ::taper_kept]} {
+    set ::taper_kept [dict create]
+  }
   foreach net [rule_nets] {
     set ruled [ruled_segments $net]
     set segments {}
@@ -957,6 +997,8 @@ proc widen_open_tapers {} {
       lassign $segment layer junction x y end_x end_y
       if {[near_pad_pin $net $x $y [dbu 5.0]] || [near_pad_pin $net $end_x $end_y [dbu 5.0]]} {
         incr ::tapers_at_pads
+      } elseif {[dict exists $::taper_kept [taper_key [$net getName] [$layer getName] $x $y $end_x $end_y]]} {
+        continue
       } elseif {![segment_covered $layer $x $y $end_x $end_y $ruled]} {
         lappend segments $segment
       }
@@ -974,6 +1016,7 @@ proc widen_open_tapers {} {
       $encoder addPoint $end_x $end_y
       $encoder addRect [expr {min($x, $end_x) - $half - $end_x}] [expr {min($y, $end_y) - $half - $end_y}] \
         [expr {max($x, $end_x) + $half - $end_x}] [expr {max($y, $end_y) + $half - $end_y}]
+      lappend ::taper_widened [list [$net getName] [$layer getName] $x $y $end_x $end_y $half]
       lappend boxes [list [expr {$x - 5000}] [expr {$y - 5000}] [expr {$x + 5000}] [expr {$y + 5000}]]
     }
     $encoder end
@@ -981,58 +1024,116 @@ proc widen_open_tapers {} {
   return $boxes
 }
 
+# Keep the widened taper segments of ruled nets that come near a marker's box at the router's width
+# rect is the marker's box in microns. A segment counts when its widened shape lies within 0.25 um of the box.
+# Returns how many segments were added to ::taper_kept.
+proc keep_tapers_near {nets layer rect} {
+  set names [lmap net $nets {$net getName}]
+  lassign [lmap value $rect {dbu $value}] x1 y1 x2 y2
+  set margin [dbu 0.25]
+  set added 0
+  foreach entry $::taper_widened {
+    lassign $entry name layer_name ax ay bx by half
+    if {$name ni $names || $layer_name ne $layer} continue
+    if {min($ax, $bx) - $half > $x2 + $margin || max($ax, $bx) + $half < $x1 - $margin ||
+        min($ay, $by) - $half > $y2 + $margin || max($ay, $by) + $half < $y1 - $margin} continue
+    set key [taper_key $name $layer_name $ax $ay $bx $by]
+    if {![dict exists $::taper_kept $key]} {
+      dict set ::taper_kept $key 1
+      incr added
+    }
+  }
+  return $added
+}
+
 # Widen the pin access tapers of the ruled nets, then clear what the router's checker finds around them
 # A marker between a widened taper and a net without a rule moves that net: its wire is dropped and the router
 # routes it again, now beside the taper at its real width. A marker within one ruled net (a notch that the wider
-# taper leaves against the net's own wire) is filled with the net's metal over the marker's box. A trunk that the
-# reroute rips up comes back tapered, and its tapers are widened again. After the rounds, any marker left in the
-# boxes, or one against a ruled net, a supply or a cell, stops the flow. ::taper_repair_rounds sets the rounds.
+# taper leaves against the net's own wire) is filled with the net's metal over the marker's box. A marker that
+# comes back in the next round at the same place, where the router put the neighbour back beside the taper (at a
+# pin's access point, for one) or the fill did not close the notch, leaves the taper as the router made it: the
+# widened segments of the ruled net near the marker go into ::taper_kept, the net's wire is dropped and routed
+# again, and its tapers are widened again without them. The kept segments are written to taper_kept.txt in the
+# folder, which later sessions read. A trunk that a reroute rips up comes back tapered, and its tapers are widened
+# again. After the rounds, any marker left in the boxes, or any marker of a repair route, stops the flow.
+# ::taper_repair_rounds sets the rounds.
 proc widen_trunk_tapers {folder} {
   if {![info exists ::taper_repair_rounds]} {
-    set ::taper_repair_rounds 3
+    set ::taper_repair_rounds 4
   }
   set report [file join $folder taper_drc.rpt]
+  set kept_file [file join $folder taper_kept.txt]
   set block [ord::get_db_block]
+  read_kept_tapers $kept_file
+  set read_kept [dict size $::taper_kept]
+  set ::taper_widened {}
   set boxes [widen_open_tapers]
   set widened [llength $boxes]
   set at_pads $::tapers_at_pads
   set markers [check_boxes $boxes $report]
   set first [llength $markers]
   set moved {}
+  set ripped_all {}
   set filled 0
+  set seen [dict create]
   for {set round 0} {$round < $::taper_repair_rounds && [llength $markers]} {incr round} {
     set neighbours [dict create]
+    set ripped [dict create]
     foreach marker $markers {
       lassign $marker type layer rect nets sources
-      set others [lmap name $nets {
+      set ruled_nets {}
+      set others {}
+      foreach name $nets {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} continue
-        set net
-      }]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          lappend ruled_nets $net
+        } else {
+          lappend others $net
+        }
+      }
+      set place [list $type $layer $rect]
+      if {[dict exists $seen $place]} {
+        if {[keep_tapers_near $ruled_nets $layer $rect]} {
+          foreach net $ruled_nets {
+            dict set ripped [$net getName] $net
+          }
+        }
+        continue
+      }
+      dict set seen $place 1
       foreach net $others {
         dict set neighbours [$net getName] $net
       }
       set only_nets [expr {[llength $sources] && [llength [lsearch -all -inline -not -regexp $sources {^net:}]] == 0}]
-      if {![llength $others] && [llength $nets] == 1 && $only_nets} {
-        set net [$block findNet [lindex $nets 0]]
-        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-          lassign $rect x1 y1 x2 y2
-          set encoder [odb::dbWireEncoder]
-          $encoder append [$net getWire]
-          $encoder newPath [[$block getTech] findLayer $layer] ROUTED
-          set px [dbu $x1]
-          set py [dbu $y1]
-          $encoder addPoint $px $py
-          $encoder addRect 0 0 [expr {[dbu $x2] - $px}] [expr {[dbu $y2] - $py}]
-          $encoder end
-          incr filled
-        }
+      if {![llength $others] && [llength $nets] == 1 && $only_nets && [llength $ruled_nets] == 1} {
+        set net [lindex $ruled_nets 0]
+        lassign $rect x1 y1 x2 y2
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath [[$block getTech] findLayer $layer] ROUTED
+        set px [dbu $x1]
+        set py [dbu $y1]
+        $encoder addPoint $px $py
+        $encoder addRect 0 0 [expr {[dbu $x2] - $px}] [expr {[dbu $y2] - $py}]
+        $encoder end
+        incr filled
       }
     }
-    if {[dict size $neighbours]} {
-      puts "taper round $round: routing again [join [dict keys $neighbours] {, }]"
-      lappend moved {*}[dict keys $neighbours]
-      drop_wires [dict values $neighbours]
+    foreach name [dict keys $ripped] {
+      dict unset neighbours $name
+    }
+    if {[dict size $neighbours] || [dict size $ripped]} {
+      if {[dict size $neighbours]} {
+        puts "taper round $round: routing again [join [dict keys $neighbours] {, }]"
+        lappend moved {*}[dict keys $neighbours]
+      }
+      if {[dict size $ripped]} {
+        puts "taper round $round: the same markers again; [dict size $::taper_kept] taper segments kept at the\
+          router's width, routing again [join [dict keys $ripped] {, }]"
+        lappend ripped_all {*}[dict keys $ripped]
+      }
+      drop_wires [concat [dict values $neighbours] [dict values $ripped]]
       set route_report [file join $folder taper_route_drc.rpt]
       detailed_route -verbose 1 -output_drc $route_report
       route_broken_trunks [list -verbose 1 -output_drc $route_report]
@@ -1044,9 +1145,18 @@ proc widen_trunk_tapers {folder} {
     }
     set markers [check_boxes $boxes $report]
   }
-  puts [format "widened %d pin access tapers to the trunk rule, left %d at pad pins; %d markers around them at\
-    first, %d nets routed again (%s), %d notches filled, %d markers left" $widened $at_pads $first \
-    [llength [lsort -unique $moved]] [join [lsort -unique $moved] {, }] $filled [llength $markers]]
+  write_kept_tapers $kept_file
+  puts [format "widened %d pin access tapers to the trunk rule, left %d at pad pins and %d at the router's width\
+    (%d read from earlier sessions); %d markers around them at first, %d nets routed again (%s), %d trunks routed\
+    again to keep tapers (%s), %d notches filled, %d markers left" $widened $at_pads [dict size $::taper_kept] \
+    $read_kept $first [llength [lsort -unique $moved]] [join [lsort -unique $moved] {, }] \
+    [llength [lsort -unique $ripped_all]] [join [lsort -unique $ripped_all] {, }] $filled [llength $markers]]
+  set per_micron [expr {double([$block getDbUnitsPerMicron])}]
+  foreach key [dict keys $::taper_kept] {
+    lassign $key name layer_name x1 y1 x2 y2
+    puts [format "  kept at the router's width: %s on %s from (%.3f, %.3f) to (%.3f, %.3f) um" $name $layer_name \
+      [expr {$x1 / $per_micron}] [expr {$y1 / $per_micron}] [expr {$x2 / $per_micron}] [expr {$y2 / $per_micron}]]
+  }
   foreach marker $markers {
     lassign $marker type layer rect nets sources
     puts "  marker left: $type on $layer at $rect: $sources"
