@@ -222,10 +222,11 @@ check-routing-layers-bad:
 	grep -q '^FAIL routing_layers: 1 segments or vias outside Metal1 to Metal5, 0 nets not read' $(LAYERS_BAD).log
 
 # The flow's taper step on a small routed case with another net's wire beside a taper: without repair rounds it must
-# stop on the marker that names that net, and with the flow's rounds it must route that net again and leave none
+# stop on the marker that names that net, and with the flow's rounds it must route that net again and leave none;
+# with that net laid back after every route, it must leave the taper at the router's width and no marker
 .PHONY: test-taper
 test-taper:
-	rm -rf build/tests/taper_stop build/tests/taper_mend
+	rm -rf build/tests/taper_stop build/tests/taper_mend build/tests/taper_keep
 	mkdir -p build/tests
 	TAPER_CASE=stop TEST_OUT=build/tests/taper_stop $(OPENROAD) -no_init -exit -log build/tests/taper_stop.log \
 	  scripts/tests/taper_beside_wire.tcl > /dev/null
@@ -233,6 +234,9 @@ test-taper:
 	TAPER_CASE=mend TEST_OUT=build/tests/taper_mend $(OPENROAD) -no_init -exit -log build/tests/taper_mend.log \
 	  scripts/tests/taper_beside_wire.tcl > /dev/null
 	grep '^TEST PASS' build/tests/taper_mend.log
+	TAPER_CASE=keep TEST_OUT=build/tests/taper_keep $(OPENROAD) -no_init -exit -log build/tests/taper_keep.log \
+	  scripts/tests/taper_beside_wire.tcl > /dev/null
+	grep '^TEST PASS' build/tests/taper_keep.log
 
 check-clock-slew:
 	CHECK_DB=$(FINAL_ODB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) -no_init -exit scripts/check_clock_slew.tcl

@@ -138,6 +138,20 @@ most 5 um that ends within 5 um of a pad cell's pin counts as that pin's access 
 apart. A trunk net without a routed wire fails. The figure
 ``clock_trunk_width_ratio`` is the narrowest segment over its layer's minimum width.
 
+The flow's own step that widens the tapers (specification, section Trunk rule) has a test of its
+own, ``make test-taper`` (scripts/tests/taper_beside_wire.tcl, a step of ``make ci``). It routes a
+small block in the flow's kit and tracks, with one net of the trunk rule and another net's wire on
+the track beside one taper, clean at the router's width. With no repair rounds (``TAPER_CASE=stop``)
+the step must stop on the marker that names the neighbour; with the flow's rounds
+(``TAPER_CASE=mend``) it must route the neighbour again, no router marker may be left in the core,
+and the trunk's ruled segments must keep the layer's spacing from every other wire, measured from
+the database. With the neighbour's wire laid back beside the taper after every detailed route
+(``TAPER_CASE=keep``), the step must leave that taper's segment at the router's width, route the
+trunk again, leave no router marker and keep every widened segment at the layer's spacing; that case
+does not measure the router's own ruled segments, one of which ends 0.18 um from the laid-back wire
+at the rule's width. The step of commit 61cd107 fails the stop and mend cases, and that of commit
+c9b6e8e fails the keep case.
+
 Clock tree slew
 ---------------
 

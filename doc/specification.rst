@@ -1331,10 +1331,19 @@ spacing only and upsets the later timing repair (ODB-0445).
 The router tapers a net with a non-default rule to default width within three track pitches of each
 cell pin, so that the pin can be reached without the rule's spacing. These pin-access tapers lie on
 Metal2 and Metal3, at the pins of the core_clk pad, the trunk buffer and the buffers that the trunk
-nets join, and run 1.3 to 2.1 um. The router has no setting that turns them off. After the last
-detailed route of the ECO stage, the flow therefore lays a path with the trunk rule over each taper,
-starting at the taper's own wire point, and the router's checker must find no marker within 5 um of
-each one. A segment of at most 1 um counts as a via landing, and every longer segment of a trunk net
+nets join, and run 1.3 to 2.1 um. The router has no setting that turns them off. After the detailed
+route and antenna repair of each ECO session, the flow therefore lays a path with the trunk rule
+over each taper, starting at the taper's own wire point, and the same shape again as a rectangle on
+the net's wire. The router and its checker read the ruled path at default width but the rectangle at
+its real width, so any later route of that session or of a later one keeps the layer's spacing from
+the widened taper. The router's checker then reads the written database in a session of its own and
+must find no marker within 5 um of each taper. A net without a rule that a marker names is routed
+again beside the widened taper, and a notch that a marker finds within one trunk net is filled with
+the net's metal. Where the same marker comes back in the next round, as when the router puts the
+neighbour's via landing back at its cell pin, the widened segments of that taper within 0.25 um of
+the marker are left at the router's width, and the trunk is routed again and widened again without
+them; the later ECO sessions leave the same segments. The flow stops on any marker left after four
+rounds. A segment of at most 1 um counts as a via landing, and every longer segment of a trunk net
 must be at twice minimum width or lie under a segment of the same net that is. The one exception is
 a taper of at most 5 um that ends within 5 um of the core_clk pad's pin: the pad's own Metal2 lies
 beside that pin, so the taper keeps the router's width as the pad's pin access.

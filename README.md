@@ -318,9 +318,10 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 17 minutes here: 1,018 s in the CI of the last landing): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the long fades, the event comparison, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | The test command (29 minutes here in the CI of c9b6e8e, run beside a flow): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the long fades, the event comparison, the flow through global placement with the floorplan and scan check, the taper test, and `signoff run --early` on the placed database |
 | `make bench` | The bench under sign-off |
 | `make long-fades` | The 30 ms fade of one subcarrier and the 20 ms fade of all five on the RTL (cases long_fade_one and long_fade_all, outside the sign-off bench for their length; about 2.5 minutes) |
+| `make test-taper` | The flow's step that widens the clock trunks' pin access tapers, on a small routed block with another net's wire beside a taper: it must stop on the marker without repair rounds, leave none with them, and leave the taper at the router's width where the neighbour is laid back after every route (about 14 seconds) |
 | `make event-compare` | The loop engine's symbol events and NCO updates in the RTL against the reference model on the workload, ppm and subset cases |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
 | `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 3 hours 21 minutes to the GDS and the views, 5 hours 26 minutes in all here on 8 threads (run flow-10) |
