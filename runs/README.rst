@@ -389,3 +389,27 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - routing fails on 4 Metal2 spacing markers at widened trunk tapers; the kit's deck reports 3 M2.b and 1 M2.e there; not signed off
      - 75,946 at synthesis
      - ``r19_carrier_hold_through_fades.rst``
+   * - flow-14
+     - c9b6e8e (``make signoff`` from a clean clone, locked limits beside it)
+     - first ECO session's taper step; stopped in its round 2, where a neighbour's via landing came back
+       beside a widened taper
+     - +0.103 after the tree's repair, -0.021 at global route; -1.977 on the detailed route's extraction
+       before the ECO's repair
+     - -0.021 at global route
+     - not read
+     - 0 at global route
+     - detailed route 0 violations; the taper check found flow-13's 3 places (net4811 moved, the via
+       landing at ``hold8765`` did not); no verdict
+     - 75,946 at synthesis
+     - ``r20_trunk_taper_widening.rst``
+   * - flow-15
+     - 6a57845 from the ECO stage on, over flow-14's stages up to detailed routing
+     - ECO sessions (running when the record was written); no sign-off command
+     - as flow-14 up to detailed routing; not read after the ECO
+     - not read
+     - not read
+     - as flow-14
+     - taper step of the first ECO session: 0 markers left, 3 segments of ``clock_balance_0_net`` kept at
+       the router's width; no verdict
+     - 75,946 at synthesis
+     - ``r20_trunk_taper_widening.rst``

@@ -261,7 +261,7 @@ where the ECO places the clock balance buffers and their neighbours.
 
 A mend has to make the widened shapes visible to the router, for example as rectangles on the net's
 wire, and then move the neighbours that a marker names before the check; it was not written or run
-in this record. Flow-13's own checks ran after the command:
+in this record (record ``r20_trunk_taper_widening.rst`` gives the mend).
 
 Flow-13's own ``make own-checks`` and ``make check-views`` run after the command and had not run
 when this was written. The own checks run beside it from a second clone of 7e5ccf7 on flow-13's

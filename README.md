@@ -23,21 +23,19 @@ simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Rele
 
 The RTL at the head of main differs from dc5903e, the commit that flow-11 built, by the carrier
 loop's frequency-correction hold (commit e159ffe; Ibisbill-SIMRX specification, sections Loop engine
-and Loop gains), and the flow differs by the ECO's repair of slew misses at load pins (commit
-7e5ccf7). The last signed-off layout is flow-11's, of commit dc5903e. Release 1.3 still loses lock
-for good after a fade of about 20 ms: its frequency correction drifts through the fade beyond the
-carrier loop's pull-in, so that a subcarrier, or the whole receiver after a beam interruption, does
-not lock again when the signal returns (record `r19_carrier_hold_through_fades.rst`).
+and Loop gains). The flow differs by the ECO's repair of slew misses at load pins (commit 7e5ccf7)
+and by the step that widens the clock trunks' pin access tapers (commits c9b6e8e and 6a57845;
+specification, section Trunk rule). The last signed-off layout is flow-11's, of commit dc5903e.
+Release 1.3 still loses lock for good after a fade of about 20 ms: its frequency correction drifts
+through the fade beyond the carrier loop's pull-in, so that a subcarrier, or the whole receiver
+after a beam interruption, does not lock again when the signal returns (record
+`r19_carrier_hold_through_fades.rst`).
 
-The head's RTL has a finished layout that is not signed off: run flow-13, `make signoff` from a
-fresh clone of 7e5ccf7, reached the filled GDS and the views. Its sign-off command fails the
-routing item on three places of Metal2 near the clock root, where a clock trunk's pin access taper,
-widened to the trunk rule after routing, lies 0.18 um from a wire on the next track (0.21 um is the
-least spacing), and the kit's deck in its DRC item reports the same places (M2.b three times, M2.e
-once) in the part of the deck that had ended. The command had not given its verdict line when this
-was written, with DRC still running; every other group had reported and passed, the bench (17 of
-17, case fade_hold among them) and the gate-level runs (24 of 24) included (section Layout of the
-head, record `r19_carrier_hold_through_fades.rst`).
+No layout of the head's RTL is signed off. Flow-13, of commit 7e5ccf7, failed the routing and DRC
+items on four Metal2 spacing markers at clock trunk tapers that the flow widened after routing.
+Flow-15, of the head's flow with the mended taper step, cleared those places in its first ECO
+session and had not reached its sign-off command when this was written (section Layout of the head,
+record `r20_trunk_taper_widening.rst`). `signoff/pending` holds both misses.
 
 Release 1.3 changes the timing loop's acquisition and lock rules (Ibisbill-SIMRX specification,
 sections Loop engine and Loop gains), because release 1.2's loop dropped or doubled a symbol in some
@@ -136,7 +134,7 @@ in a chain of 2,331, which went on shifting ones for 4 cycles until the longest 
 rx_reset was 1 when test_mode fell and the core, ADC and divided-clock domains reset. The shift
 itself was right on every chain. Commit 484c909 places the zero by the total shift count, and the
 check then passes on flow-11's netlist: `SCAN SHIFT PASS chains 4 lengths 2331 2331 2331 2332
-cycles 9328`. `signoff/pending` is absent.
+cycles 9328`.
 
 Weaknesses found and not failing:
 
@@ -181,26 +179,34 @@ Weaknesses found and not failing:
 
 ## Layout of the head
 
-Flow-13 is `make signoff` from a fresh clone of 7e5ccf7 (8 threads) with a copy of the locked limits
-beside the clone: 4 hours 37 minutes from synthesis to the filled GDS, 5 minutes for the views, and
-the sign-off command from 03:09 UTC on. Its figures below come from that command's group lines and
-from the project's own checks run beside it (`make own-checks` from a second clone of 7e5ccf7 on
-flow-13's final database, GDS, netlist, parasitics and currents); flow-13's own `make own-checks`
-and `make check-views` run after the command and had not run when this was written. It is not a
-signed-off layout: `signoff/pending` holds its routing and DRC misses, with their figures and
-cause.
+No layout of the head's RTL is signed off; `signoff/pending` holds the routing and DRC misses of
+flow-13. The runs on the head's RTL (records `r19_carrier_hold_through_fades.rst` and
+`r20_trunk_taper_widening.rst`):
 
-| Item | Result on flow-13 |
-|---|---|
-| Sign-off command groups | pass: lock, design, size, placement, structure, antenna, equiv, crossings, grid, bench (17 of 17), parasitics, electrical (28 of 28), slack (57 of 57), corners, macros, constrained, exceptions, clocks (33 of 33), sdc, coverage, power, lvs (24 of 24), ir, gatesim (24 of 24), rtl, mutants; fail: routing (4 of 5 items: 4 Metal2 spacing markers); drc not ended when this was written, its back-end deck reporting 3 M2.b and 1 M2.e at the same places and 811 Pad.fR inside the pad cells |
-| Cause of the routing miss | the flow widens each clock trunk's pin access taper to the trunk rule after routing and checks the widened places with the router's checker, which reads the widened ruled path at default width and sees no marker; on flow-13's finish database the same shape added as a plain rectangle gives the marker (record `r19_carrier_hold_through_fades.rst`). No mend is written yet |
-| ECO (flow's own extraction) | the slew miss of flow-12 at an SRAM A_WEN pin (0.62 ns against 0.60) buffered in the first session; setup +0.151 ns at slow, hold +0.050 ns at fast in func and in shift |
-| Bench on the RTL and the netlists | fade_hold in test=relock on the synthesis and final netlists: correction 0 before the fade and near its end (model 0), rx_lock 27.7 us after the return, 0 bit errors |
-| Long fades on 7e5ccf7's RTL (`make long-fades`) | long_fade_one: rx_lock 23.1 us after the 30 ms fade, decisions 442 to 2396 with 0 bit errors; long_fade_all: rx_lock 21.4 us after the 20 ms fade, 0 bit errors; PASS in 226 s |
-| Own checks beside flow-13 that had ended | scan shift (chains 2,404 and 3 x 2,405, 9,620 cycles), BIST (fail 0 with the kit's model, 1 with the faulty one, done 18,447.7 ns), four-state (3,202 checks), pinout, utilization 61.38% (within 62%), clock trunks (68 segments on 8 nets, 1 pad pin access segment at the router's width), routing layers (87,885 nets), clock-tree slew, TopMetal2 spacing, stricter antenna deck (no gate over 200, 45 minutes on 4 threads), carrier loop latency (every NCO update within 11 cycles of its decimated sample, limit 12): all pass |
-| Own checks beside flow-13 not done | static IR and supply EM failed to run beside the command, since they read the command's report.json, which it writes at its end, so they count as not run |
-| Spare cells within reach of every row | 98 groups, farthest row point 219.4 um away (spare item of the floorplan check on flow-13's final database) |
-| Cells at synthesis | 75,946 (73,952 in flow-11), for the two 17-bit estimates of five subcarriers |
+| Run | Commit | Reached | Result |
+|---|---|---|---|
+| flow-13 | 7e5ccf7 (`make signoff` from a fresh clone, locked limits beside it) | filled GDS, views, the sign-off command but its drc item | routing fails (4 of 5 items: 4 Metal2 spacing markers, 0.18 um against 0.21 um, at clock trunk tapers widened after routing); the kit's deck reports 3 M2.b and 1 M2.e there; every other group passes: lock, design, size, placement, structure, antenna, equiv, crossings, grid, bench (17 of 17), parasitics, electrical (28 of 28), slack (57 of 57), corners, macros, constrained, exceptions, clocks (33 of 33), sdc, coverage, power, lvs (24 of 24), ir, gatesim (24 of 24), rtl, mutants |
+| flow-14 | c9b6e8e (`make signoff` from a fresh clone, locked limits beside it) | the taper step of the first ECO session | its check finds flow-13's places again; one reroute moves net4811, but `integrator3_i[0]`'s via landing at the input pin of `hold8765` comes back beside the widened taper of `clock_balance_0_net`; stopped in round 2 |
+| flow-15 | 6a57845 from the ECO stage on, over flow-14's stages up to detailed routing | ECO sessions; running when this was written | first ECO session's taper step: 3 markers at first, net4811 and `integrator3_i[0]` routed again, 3 segments of `clock_balance_0_net` (0.04, 0.48 and 0.795 um) kept at the router's width beside the via landing, 0 markers left; no sign-off command run |
+
+Flow-13's own checks, run beside its sign-off command from a second clone on its files, passed:
+scan shift (chains 2,404 and 3 x 2,405, 9,620 cycles), BIST (fail 0 with the kit's model, 1 with
+the faulty one), four-state (3,202 checks), pinout, utilization 61.38%, clock trunks, routing
+layers, clock-tree slew, TopMetal2 spacing, the stricter antenna deck (no gate over 200) and the
+carrier loop latency (every NCO update within 11 cycles of its decimated sample, limit 12). Static
+IR and supply EM did not run, since they read the report that the command writes at its end. In
+flow-13's gate-level runs, fade_hold on the synthesis and final netlists reads the correction 0
+before the fade and near its end (model 0), regains rx_lock 27.7 us after the return and decides
+every bit after it.
+
+`make long-fades` on the head's RTL (CI on c9b6e8e, whose RTL equals e159ffe's): long_fade_one
+regains rx_lock 23.1 us after the 30 ms fade and decides bits 442 to 2396 with 0 errors;
+long_fade_all regains rx_lock 21.4 us after the 20 ms fade and decides bits 408 to 2363 with 0
+errors; `long_fade_sim: PASS in 230 s`.
+
+The taper step and its test are described in the Ibisbill-SIMRX specification (section Trunk rule)
+and in Physical and timing checks (section Clock trunks). No ECO script or metal patch was written for
+flow-12 to flow-15, so none is left in the tree.
 
 ## Release 1.3
 
