@@ -1120,9 +1120,6 @@ proc widen_trunk_tapers {folder} {
         incr filled
       }
     }
-    foreach name [dict keys $ripped] {
-      dict unset neighbours $name
-    }
     if {[dict size $neighbours] || [dict size $ripped]} {
       if {[dict size $neighbours]} {
         puts "taper round $round: routing again [join [dict keys $neighbours] {, }]"
