@@ -259,13 +259,17 @@ define_pdn_grid -name pad_links -existing
 add_pdn_connect -grid pad_links -layers {TopMetal1 TopMetal2}
 pdngen
 
-# Remove the vias that pdngen set inside the bond pads
+# Remove the vias that pdngen set inside the bond pads and the I/O pads
 # The bond pads of the supply pads sit on the supply nets, so the link grid fills their TopMetal1 and TopMetal2 with
 # TopVia2 arrays, which the kit forbids under the passivation opening (Pad.kR). The bond pad cell joins its own layers.
-set bond_boxes {}
+# A vdd link on TopMetal2 also crosses its pad's TopMetal1 vdd rail, where the pad has its own TopVia2 array; a second
+# array over it breaks the kit's TopVia2 width and space rules (TV2.a, TV2.b). The link meets the pad's TopMetal2 vdd
+# pin on the same layer, so it needs no via there.
+set pad_boxes {}
 foreach inst [$block getInsts] {
-  if {[string match bondpad_* [[$inst getMaster] getName]]} {
-    lappend bond_boxes [$inst getBBox]
+  set master_name [[$inst getMaster] getName]
+  if {[string match bondpad_* $master_name] || [string match sg13g2_IOPad* $master_name]} {
+    lappend pad_boxes [$inst getBBox]
   }
 }
 set removed 0
@@ -273,8 +277,8 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
-      foreach bond $bond_boxes {
-        if {[$box xMax] > [$bond xMin] && [$box xMin] < [$bond xMax] && [$box yMax] > [$bond yMin] && [$box yMin] < [$bond yMax]} {
+      foreach pad $pad_boxes {
+        if {[$box xMax] > [$pad xMin] && [$box xMin] < [$pad xMax] && [$box yMax] > [$pad yMin] && [$box yMin] < [$pad yMax]} {
           odb::dbSBox_destroy $box
           incr removed
           break
@@ -283,7 +287,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts "removed $removed vias inside the bond pads"
+puts "removed $removed vias inside the bond pads and the I/O pads"
 
 # Check that every supply pin reaches the grid
 foreach net {VDD VSS} {
