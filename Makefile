@@ -187,18 +187,23 @@ PHYSCHK ?= build/physchk
 OWN_CHECKS := scan-sim bist-sim four-state check-pinout check-utilization check-clock-trunks check-routing-layers \
   check-clock-slew check-tm2-spacing check-static-ir check-supply-em check-loop-latency
 .PHONY: own-checks bist-activity density-map check-routing-layers-bad check-antenna-strict check-antenna-strict-bad \
-  $(OWN_CHECKS)
+  check-pad-drc check-pad-drc-bad $(OWN_CHECKS)
 
-# The antenna check takes about 25 minutes, so it runs in the background beside the others
+# The antenna check takes about 25 minutes and the pad ring DRC about 15, so they run in the background beside the
+# others
 ANTENNA_LOG := $(PHYSCHK)/antenna_strict.log
+PAD_DRC_LOG := $(PHYSCHK)/pad_drc.log
 own-checks:
 	mkdir -p $(PHYSCHK)
 	$(MAKE) --no-print-directory check-antenna-strict >$(ANTENNA_LOG) 2>&1 & antenna=$$!; \
 	echo "check-antenna-strict started in the background, log $(ANTENNA_LOG)"; \
+	$(MAKE) --no-print-directory check-pad-drc >$(PAD_DRC_LOG) 2>&1 & pad_drc=$$!; \
+	echo "check-pad-drc started in the background, log $(PAD_DRC_LOG)"; \
 	failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	echo "waiting for check-antenna-strict"; \
+	echo "waiting for check-antenna-strict and check-pad-drc"; \
 	wait $$antenna || failed="$$failed check-antenna-strict"; \
-	cat $(ANTENNA_LOG); \
+	wait $$pad_drc || failed="$$failed check-pad-drc"; \
+	cat $(ANTENNA_LOG) $(PAD_DRC_LOG); \
 	echo "own checks failed:$${failed:- none}"; [ -z "$$failed" ]
 
 scan-sim:
@@ -287,6 +292,25 @@ check-antenna-strict-bad:
 	! CHECK_GDS=$(ANTENNA_BAD_GDS) CHECK_THREADS=$(ANTENNA_THREADS) CHECK_OUT=$(ANTENNA_BAD) \
 	  $(PYTHON) scripts/check_antenna_strict.py | tee $(ANTENNA_BAD)/check.log
 	grep -q '^FAIL antenna_strict: $(ANTENNA_BAD_GATES) gates over 200 ' $(ANTENNA_BAD)/check.log
+
+# The kit's main and extra DRC rules on the pad ring, cut out of the final GDS, beside a cut of the ring's cells alone
+PAD_DRC_GDS ?= $(FINISH)
+PAD_DRC_THREADS ?= 4
+check-pad-drc:
+	CHECK_GDS=$(PAD_DRC_GDS) CHECK_THREADS=$(PAD_DRC_THREADS) CHECK_OUT=$(PHYSCHK)/pad_drc \
+	  $$PYTHON_EXE scripts/check_pad_drc.py
+
+# The pad ring DRC on a copy of the final GDS with a TopVia2 cut too small and one too close inside a vdd pad, where it
+# must fail and count both rules
+PAD_DRC_BAD := build/checks/pad_drc_bad
+check-pad-drc-bad:
+	mkdir -p $(PAD_DRC_BAD)
+	CHECK_GDS=$(PAD_DRC_GDS) CHECK_BAD_GDS=$(PAD_DRC_BAD)/bad.gds $$PYTHON_EXE scripts/tests/via_in_pad.py
+	! CHECK_GDS=$(PAD_DRC_BAD)/bad.gds CHECK_THREADS=$(PAD_DRC_THREADS) CHECK_OUT=$(PAD_DRC_BAD) \
+	  $$PYTHON_EXE scripts/check_pad_drc.py | tee $(PAD_DRC_BAD)/check.log
+	grep -q '^FAIL pad_drc: [0-9]* markers of' $(PAD_DRC_BAD)/check.log
+	sed -n '/^counted markers/,/^markers that/p' $(PAD_DRC_BAD)/check.log | grep -q '^  TV2.a: '
+	sed -n '/^counted markers/,/^markers that/p' $(PAD_DRC_BAD)/check.log | grep -q '^  TV2.b: '
 
 # Whole sign-off from a clean checkout: the flow to GDS and the views, the command, then the own checks and the view check
 .PHONY: signoff

@@ -31,13 +31,13 @@ sign-off run's outputs.
      - static IR
    * - ``CHECK_GDS``
      - ``build/flow/finish/simrx_top.gds``
-     - stricter antenna deck
+     - stricter antenna deck, pad ring DRC
    * - ``CHECK_THREADS``
-     - 4 (at most 4)
-     - stricter antenna deck
+     - 4 (at most 4 for the antenna deck; 2 to 8 for the pad ring DRC)
+     - stricter antenna deck, pad ring DRC
    * - ``CHECK_OUT``
      - ``build/physchk/...``
-     - static IR, loop latency, stricter antenna deck
+     - static IR, loop latency, stricter antenna deck, pad ring DRC
 
 ``CHECK_SPEF=placement`` estimates parasitics from placement instead. It serves only while no
 extracted layout exists, and the script then prints a note.
@@ -366,6 +366,51 @@ on the given layout with ``ANTENNA_BAD_GATES`` gates over 200, by default 7, the
 
 Six of the gates are SRAM inputs, and u_core._28_ is a logic cell (sg13g2_o21ai_1) that drives a
 register of the fade log's read data.
+
+Pad ring DRC
+------------
+
+The sign-off command's drc reads no via cut inside a pad cell, and on a design of over 10,000 cells it
+leaves out the kit's extra rules (rule_decks/sg13g2_maximal.drc). The flow's own shapes reach into
+the pads: the supply links from the core ring, the vias under them and the signal wires to the pad
+pins. ``make check-pad-drc`` runs scripts/check_pad_drc.py (with ``$PYTHON_EXE``, which has the klayout
+module) on the final GDS (``CHECK_GDS``, top cell simrx_top), and judges that part with both decks.
+
+The script finds every I/O pad, corner, pad filler and bond pad in the top cell and fails unless each
+I/O pad has a bond pad. It cuts their outlines, grown by 10 um and kept inside the die, out of the GDS
+as rectangles that keep their place (pad_ring_cut.gds), and cuts the same rectangles out of a copy of
+the top cell that holds the pad ring's cells alone (pad_ring_alone_cut.gds). It runs the kit's runner,
+libs.tech/klayout/tech/drc/run_drc.py, on both cuts at once, with the main rules, the extra rules and
+the recommended rules, and without density, which a cut cannot judge; each runner gets
+``CHECK_THREADS`` / 2 processes of one thread (``make`` gives 4 threads). The decks run in deep mode,
+which reports a marker once in the cell where it holds for every instance, or once in an orientation
+variant of the cell (r0, m45, ...), and names only one instance of it. The script therefore lays each
+such marker on every placement of that cell under the cut's top, or on every placement in that
+orientation, and fails if the instance that the report names is not among them. The layout's markers,
+in top coordinates, are then sorted:
+
+- a marker that the cut of the cells alone has at the same place (within 5 nm) in the same rule is
+  the cells' own, and is listed but not counted;
+- a marker within 1 um of the cut's border can come from the cut itself, and is listed but not
+  counted;
+- every other marker is counted, and one counted marker fails the check.
+
+The check also fails when the GDS or the kit's runner is missing, when either runner ends with a code
+other than 0 or 1 or logs an exception or a skipped report, when the extra rules' log is missing or a
+deck's log does not end with its completion line, when a run dir does not hold exactly one merged
+report, when a marker's cell is not placed under the cut's top or names no instance, when a value in a
+report is of a kind the script does not read, and when a runner runs longer than ``CHECK_TIMEOUT_MIN`` (60 minutes).
+
+The figures are ``pad_drc_markers`` (counted), ``pad_drc_cell_markers`` (the cells' own),
+``pad_drc_cut_mm2`` and ``pad_drc_minutes``; they count markers, and a place that the report gives in
+two cells counts twice. Every marker, with its kind (counted, cells, border), rule and box, is written
+to ``markers.csv`` in ``CHECK_OUT``. ``make own-checks`` starts the check in the background
+beside the stricter antenna deck and writes its output to build/physchk/pad_drc.log.
+
+``make check-pad-drc-bad`` writes a copy of the final GDS with two TopVia2 cuts on the TopMetal1 vdd
+rail of the first sg13g2_IOPadVdd, one 0.6 um wide (TV2.a wants 0.9 um) and one 0.5 um beside it
+(TV2.b wants 1.06 um) (scripts/tests/via_in_pad.py), and requires the check to fail on it with TV2.a
+and TV2.b among the counted rules.
 
 Hand-off views
 --------------

@@ -413,3 +413,23 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
        the router's width; no verdict
      - 75,946 at synthesis
      - ``r20_trunk_taper_widening.rst``
+   * - pad-pdn-81d54f4
+     - 81d54f4 (power grid stage of a fresh clone)
+     - power grid, streamed without fill
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - pad ring DRC: 2,184 TV2.a and 6,000 TV2.b markers in the six vdd pads
+     - not counted
+     - ``r21_pad_ring_topvia2.rst``
+   * - pad-pdn-7a469d5
+     - 7a469d5 (power grid stage over pad-pdn-81d54f4's synthesis and floorplan)
+     - power grid, streamed without fill
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - pad ring DRC: 0 markers counted, 9,984 of the ring's cells alone set aside
+     - not counted
+     - ``r21_pad_ring_topvia2.rst``

@@ -31,6 +31,18 @@ through the fade beyond the carrier loop's pull-in, so that a subcarrier, or the
 after a beam interruption, does not lock again when the signal returns (record
 `r19_carrier_hold_through_fades.rst`).
 
+Release 1.3's layout breaks the kit's TopVia2 rules TV2.a (cut width 0.9 um) and TV2.b (cut space
+1.06 um) in its six vdd pads. Its power grid stage laid a TopVia2 array where each vdd pad link on
+TopMetal2 crosses the pad's TopMetal1 vdd rail, over the array that the pad cell has there already.
+The sign-off command's drc reads no via cut inside a pad cell, so its `SIGNOFF PASS` does not cover
+them. Flow-11's GDS is not on this machine and was not checked again, but its power grid script is
+the one of commit 81d54f4, and the pad ring DRC finds 2,184 TV2.a and 6,000 TV2.b markers, all in
+those six pads, on a GDS streamed from 81d54f4's power grid stage (run pad-pdn-81d54f4). From commit
+7a469d5 the grid stage removes its vias inside the I/O pads as it does inside the bond pads, and the
+same check finds none on 7a469d5's power grid stage (run pad-pdn-7a469d5). `make check-pad-drc`, one
+of the own checks, runs the kit's main and extra rules on the pad ring cut out of the final GDS
+(Physical and timing checks, section Pad ring DRC; record `r21_pad_ring_topvia2.rst`).
+
 No layout of the head's RTL is signed off. Flow-13, of commit 7e5ccf7, failed the routing and DRC
 items on four Metal2 spacing markers at clock trunk tapers that the flow widened after routing.
 Flow-15, of the head's flow with the mended taper step, cleared those places in its first ECO
@@ -110,7 +122,8 @@ lock-in and takeover cases. The figures of flow-10 are in record `r17_closing_ru
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | own checks beside flow-11 |
 | Spare cells within reach of every row | 220 um Manhattan (specification, section Spare cells) | 98 groups; farthest row point 219.4 um away in the final database | spare item of the floorplan check (`scripts/check_floorplan.tcl`) on flow-11's final database |
 | Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-11 |
-| DRC with density, LVS | clean | DRC clean (3 of 3 items, with density; 811 Pad.fR markers inside the kit's pad cells not counted); LVS clean (24 of 24 items) | flow-11 |
+| DRC with density, LVS | clean | DRC clean (3 of 3 items, with density; 811 Pad.fR markers inside the kit's pad cells not counted); LVS clean (24 of 24 items); the command reads no cut inside a pad, and flow-11's six vdd pads hold the TV2.a and TV2.b faults of the pad links' vias (by its power grid script, not checked on its GDS) | flow-11 |
+| Kit DRC in the pad ring cut out of the GDS, main, extra and recommended rules (`make check-pad-drc`) | no marker beyond those of the ring's cells alone | 0 counted on the power grid stage of 7a469d5 (8,184 TV2.a and TV2.b on that of 81d54f4); the cells alone give 9,072 Pad.kR (every TopVia2 of the platform's bond pads under the passivation opening), 811 Pad.fR and 101 Pad.d1R (the kit's I/O cells at their bond pads), misses of the kit's recommended rules by those cells | pad-pdn-7a469d5, pad-pdn-81d54f4 (record `r21_pad_ring_topvia2.rst`) |
 | Power, functional workload (slow corner) | input to IR and EM | 77.74 mW on the run test=workload (clock tree 22.6 mW, leakage 0.09 mW) | flow-11 |
 | Hand-off views read back | every pin and port agrees, every port constrained | pass: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func | flow-11 |
 | Cell count | about 32,000 (sign-off bar 96,000) | 68,802 cells, buffers and ties aside (73,952 from synthesis, 87,988 placed) | flow-11 |
@@ -331,7 +344,8 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 | `make event-compare` | The loop engine's symbol events and NCO updates in the RTL against the reference model on the workload, ppm and subset cases |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
 | `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 3 hours 21 minutes to the GDS and the views, 5 hours 26 minutes in all here on 8 threads (run flow-10) |
-| `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, 23 to 43 minutes here) in the background beside them |
+| `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, 23 to 43 minutes here) in the background beside them and the pad ring DRC (`make check-pad-drc`) |
+| `make check-pad-drc`, `make check-pad-drc-bad` | The kit's main and extra DRC rules on the pad ring cut out of the final GDS, markers that the ring's cells give alone set aside; and the same on a copy with a TopVia2 cut too small and one too close inside a vdd pad, where it must fail on TV2.a and TV2.b |
 | `make views`, `make check-views` | The hand-off views, and reading them back |
 | `make picture`, `make density-map` | The layout pictures in `runs/`, and a placement density map |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
