@@ -410,7 +410,16 @@ beside the stricter antenna deck and writes its output to build/physchk/pad_drc.
 ``make check-pad-drc-bad`` writes a copy of the final GDS with two TopVia2 cuts on the TopMetal1 vdd
 rail of the first sg13g2_IOPadVdd, one 0.6 um wide (TV2.a wants 0.9 um) and one 0.5 um beside it
 (TV2.b wants 1.06 um) (scripts/tests/via_in_pad.py), and requires the check to fail on it with TV2.a
-and TV2.b among the counted rules.
+and TV2.b among the counted rules. On the GDS of run pad-pdn-7a469d5 (``PAD_DRC_GDS``; record
+``r21_pad_ring_topvia2.rst``), where the check passes, the copy ended with::
+
+  counted markers by rule:
+    TV2.a: 2 at (3139.000, 1306.000); (3139.000, 1306.000) um
+    TV2.b: 9 at (3140.625, 1306.500); (3139.625, 1306.500); (3139.625, 1306.500); (3139.000, 1305.575) and 5 more um
+  FAIL pad_drc: 11 markers of 2 rules in the pad ring of build/checks/pad_drc_bad/bad.gds
+
+The check took 11 to 14 minutes on 4 and 6 threads on those GDS files, most of it in the extra rules,
+which run in one process.
 
 Hand-off views
 --------------

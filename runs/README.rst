@@ -433,3 +433,14 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - pad ring DRC: 0 markers counted, 9,984 of the ring's cells alone set aside
      - not counted
      - ``r21_pad_ring_topvia2.rst``
+   * - flow-16
+     - 7a469d5 (``make signoff`` from a fresh clone; own checks of a0f0671 pulled in)
+     - scan shift ECO session, running when this was written
+     - -1.977 after detailed routing (extracted); +0.151 after the second ECO session (extracted)
+     - 0 after the second ECO session
+     - +0.082 slow, +0.050 fast (func, second ECO session)
+     - 0
+     - router 0 violations after detailed routing; taper steps 0 markers left in every ECO session;
+       no drc verdict
+     - not counted
+     - ``r21_pad_ring_topvia2.rst``

@@ -38,13 +38,16 @@ connected.
 Check
 -----
 
-The commit after 7a469d5 adds ``make check-pad-drc`` (scripts/check_pad_drc.py; Physical and timing checks,
+Commit a0f0671 adds ``make check-pad-drc`` (scripts/check_pad_drc.py; Physical and timing checks,
 section Pad ring DRC) to the own checks: the kit's runner with the main, extra and recommended rules
 on the pad ring with 10 um around it, cut out of the final GDS, beside the same cut of the ring's
 cells alone. Markers that the cells give alone are listed and not counted, as are markers within
 1 um of the cut's border; any other marker fails the check. ``make check-pad-drc-bad`` adds a
 0.6 um TopVia2 cut and a 0.9 um cut 0.5 um beside it on the first vdd pad's rail in a copy of the
-final GDS and requires the check to fail on TV2.a and TV2.b.
+final GDS and requires the check to fail on TV2.a and TV2.b. Run on pad-pdn-7a469d5's GDS
+(``make check-pad-drc-bad PAD_DRC_GDS=<GDS>``), the check counted 2 TV2.a and 9 TV2.b markers at the
+two cuts on the east vdd pad at (3288, 1266) um, failed with ``FAIL pad_drc: 11 markers of 2 rules``,
+and the target passed (13.4 minutes on 4 threads).
 
 The decks run in deep mode and report a marker once for a cell, or for one orientation of it, and
 name one instance. A first version of the script placed such markers only at the named instance; the
@@ -106,6 +109,27 @@ platform's bondpad_70x70, Pad.fR (metal exit length at least 7 um) where the kit
 their bond pads, which the sign-off command notes as 811 markers and does not count, and Pad.d1R
 (pad opening at least 11.2 um from Activ) from the I/O cells' own Activ. The project uses both cells
 as the kit and the platform give them.
+
+Layout flow-16
+--------------
+
+Flow-16 is ``make signoff`` from a fresh clone of 7a469d5 (8 threads), with a copy of the locked
+limits beside the clone, started at 02:44 UTC over the clone's synthesis and floorplan of 81d54f4
+(the same scripts); the clone was pulled to a0f0671 at detailed routing, which changes no flow
+script, so that its own checks hold the pad ring DRC. Its stages up to global routing give the same
+figures as flow-14's (slow setup -0.021 ns after the repair at global routing). Detailed routing
+ended at 04:34 with 0 violations and an extracted slow setup of -1.977 ns (TNS -88.4 ns; flow-11:
+-1.449 ns), which the ECO sessions repair. The first ECO session's first taper step gave the same
+line as flow-15's (``3 markers around them at first, 2 nets routed again ..., 1 trunks routed again
+to keep tapers (clock_balance_0_net), 1 notches filled, 0 markers left``, three segments kept). After
+the session's antenna diodes (28 at gates over 90% of 200) its second taper step found
+``integrator3_i[0]``'s marker again and kept six segments in round 1 (06:43 UTC), with 0 markers left. The session ended at 06:45
+with slow setup +0.006 ns, hold +0.083 ns slow and +0.050 ns fast after extraction. The second
+session's taper step read the six kept segments and found 0 markers, and after it slow setup read
++0.151 ns and hold +0.082 ns; the third session's step found 0 as well. The scan shift session
+(76 delay cells at the scan ports, fast corner) was extracting at 07:32 UTC, and the run had reached
+no GDS, no sign-off command and no own check when this record was written; the pad ring DRC has
+therefore not run on a final GDS of 7a469d5.
 
 Open items and weaknesses
 -------------------------

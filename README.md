@@ -47,7 +47,9 @@ No layout of the head's RTL is signed off. Flow-13, of commit 7e5ccf7, failed th
 items on four Metal2 spacing markers at clock trunk tapers that the flow widened after routing.
 Flow-15, of the head's flow with the mended taper step, cleared those places in its first ECO
 session and had not reached its sign-off command when this was written (section Layout of the head,
-record `r20_trunk_taper_widening.rst`). `signoff/pending` holds both misses.
+record `r20_trunk_taper_widening.rst`). Flow-16, `make signoff` from a fresh clone of 7a469d5 (the
+mended pad links), was in its last ECO session when this was written, with 0 taper markers left in
+every session and slow setup +0.151 ns after extraction: no GDS, no sign-off command, no own checks. `signoff/pending` holds both misses of flow-13.
 
 Release 1.3 changes the timing loop's acquisition and lock rules (Ibisbill-SIMRX specification,
 sections Loop engine and Loop gains), because release 1.2's loop dropped or doubled a symbol in some
@@ -188,6 +190,15 @@ Weaknesses found and not failing:
   buffer (`clkbuf_7_100_0_clock_trunk_net_regs`), while the VDD average and every VSS figure are
   near flow-10's (0.831% and 0.841% there). The cause of that local drop was not looked into.
 - DRC notes the recommended rule Pad.fR inside the kit's pad cells, not counted.
+- The pad ring's own cells break three of the kit's recommended rules, which the pad ring DRC sets
+  aside as theirs: Pad.kR (no TopVia2 under a passivation opening) on all 9,072 TopVia2 cuts of the
+  63 bond pads (the flow platform's bondpad_70x70), Pad.fR (811 markers) and Pad.d1R (101, pad
+  opening 11.2 um from Activ) where the kit's I/O cells meet their bond pads (runs pad-pdn-81d54f4
+  and pad-pdn-7a469d5). They are misses of the layout against those rules.
+- The kit's extra rules (sg13g2_maximal) run on the pad ring only: the sign-off command leaves them
+  out on a design of over 10,000 cells, and no own check runs them on the core. The pad ring DRC
+  counts no marker within 1 um of its cut's border, nor one that falls on the same place and rule as
+  a marker of the ring's cells alone.
 - The timing models in the views cover functional mode only.
 
 ## Layout of the head
@@ -200,7 +211,8 @@ flow-13. The runs on the head's RTL (records `r19_carrier_hold_through_fades.rst
 |---|---|---|---|
 | flow-13 | 7e5ccf7 (`make signoff` from a fresh clone, locked limits beside it) | filled GDS, views, the sign-off command but its drc item | routing fails (4 of 5 items: 4 Metal2 spacing markers, 0.18 um against 0.21 um, at clock trunk tapers widened after routing); the kit's deck reports 3 M2.b and 1 M2.e there; every other group passes: lock, design, size, placement, structure, antenna, equiv, crossings, grid, bench (17 of 17), parasitics, electrical (28 of 28), slack (57 of 57), corners, macros, constrained, exceptions, clocks (33 of 33), sdc, coverage, power, lvs (24 of 24), ir, gatesim (24 of 24), rtl, mutants |
 | flow-14 | c9b6e8e (`make signoff` from a fresh clone, locked limits beside it) | the taper step of the first ECO session | its check finds flow-13's places again; one reroute moves net4811, but `integrator3_i[0]`'s via landing at the input pin of `hold8765` comes back beside the widened taper of `clock_balance_0_net`; stopped in round 2 |
-| flow-15 | 6a57845 from the ECO stage on, over flow-14's stages up to detailed routing | ECO sessions; running when this was written | first ECO session's taper step: 3 markers at first, net4811 and `integrator3_i[0]` routed again, 3 segments of `clock_balance_0_net` (0.04, 0.48 and 0.795 um) kept at the router's width beside the via landing, 0 markers left; no sign-off command run |
+| flow-15 | 6a57845 from the ECO stage on, over flow-14's stages up to detailed routing | ECO sessions; stopped with the session that ran it | first ECO session's taper step: 3 markers at first, net4811 and `integrator3_i[0]` routed again, 3 segments of `clock_balance_0_net` (0.04, 0.48 and 0.795 um) kept at the router's width beside the via landing, 0 markers left; no sign-off command run |
+| flow-16 | 7a469d5 (`make signoff` from a fresh clone, locked limits beside it; own checks of a0f0671 pulled in) | the scan shift ECO session, running when this was written | taper steps: first session 3 markers at first (net4811, `integrator3_i[0]`), 0 left with 3 segments of `clock_balance_0_net` kept, and after its antenna diodes 2 at first, 0 left with 6 kept; second and third sessions 0 at first; slow setup after extraction +0.006 ns (first session) and +0.151 ns (second), hold +0.082 ns slow and +0.050 ns fast in func; no GDS, no sign-off command |
 
 Flow-13's own checks, run beside its sign-off command from a second clone on its files, passed:
 scan shift (chains 2,404 and 3 x 2,405, 9,620 cycles), BIST (fail 0 with the kit's model, 1 with
