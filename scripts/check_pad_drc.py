@@ -123,6 +123,11 @@ def placements_of(cut_name):
 placements = {label: placements_of(path.stem) for label, path in cuts.items()}
 
 
+# A placement's orientation as the report names its variants: r0, r90, m45, ...
+def orientation(trans):
+    return str(trans.s_trans()).split()[0]
+
+
 # Run the kit's runner on one cut: main rules in parts, and the extra rules, without density
 # Both cuts run at once, each in threads / 2 processes of one thread (the runner's --density_thr sets every deck's).
 def run(label, path, results):
@@ -201,14 +206,14 @@ def read_markers(label):
             if not every:
                 fail(f"{report}: cell {cell.name()} is not placed under {cut_name}")
             variant = cell.variant()
-            result = [trans for trans in every if not variant or str(trans.s_trans()).split()[0] == variant]
+            result = [trans for trans in every if not variant or orientation(trans) == variant]
             if not result:
                 fail(f"{report}: no placement of {cell.name()} in orientation {variant}")
             named = [db.ICplxTrans(reference.trans, dbu) for reference in cell.each_reference()]
             if cell.num_items() and not named:
                 fail(f"{report}: cell {cell.name()} has markers and names no instance")
             for trans in named:
-                if not any(trans.disp == other.disp and str(trans.s_trans()).split()[0] == str(other.s_trans()).split()[0] for other in every):
+                if not any(trans.disp == other.disp and orientation(trans) == orientation(other) for other in every):
                     fail(f"{report}: the instance of {cell.name()} that the report names ({trans}) is not placed "
                          f"so under {cut_name}")
         placed_cache[cell_id] = result
