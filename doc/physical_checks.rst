@@ -370,11 +370,12 @@ register of the fade log's read data.
 Pad ring DRC
 ------------
 
-The sign-off command's drc reads no via cut inside a pad cell, and on a design of over 10,000 cells it
-leaves out the kit's extra rules (rule_decks/sg13g2_maximal.drc). The flow's own shapes reach into
-the pads: the supply links from the core ring, the vias under them and the signal wires to the pad
-pins. ``make check-pad-drc`` runs scripts/check_pad_drc.py (with ``$PYTHON_EXE``, which has the klayout
-module) on the final GDS (``CHECK_GDS``, top cell simrx_top), and judges that part with both decks.
+The sign-off command's drc reads no via cut inside a pad cell, and a release (``signoff run
+--release``) of over 10,000 cells leaves out the kit's extra rules (rule_decks/sg13g2_maximal.drc). The
+flow's own shapes reach into the pads: the supply links from the core ring, the vias under them and the
+signal wires to the pad pins. ``make check-pad-drc`` runs scripts/check_pad_drc.py (with
+``$PYTHON_EXE``, which has the klayout module) on the final GDS (``CHECK_GDS``, top cell simrx_top),
+and judges that part with both decks.
 
 The script finds every I/O pad, corner, pad filler and bond pad in the top cell and fails unless each
 I/O pad has a bond pad. It cuts their outlines, grown by 10 um and kept inside the die, out of the GDS

@@ -134,12 +134,13 @@ therefore not run on a final GDS of 7a469d5.
 Open items and weaknesses
 -------------------------
 
-* The kit's extra rules run on the pad ring only. The sign-off command leaves them out on a design
-  of over 10,000 cells, and no own check runs them on the core.
+* The sign-off command's drc reads no via cut inside a pad cell, and a release (``signoff run
+  --release``) of over 10,000 cells leaves out the kit's extra rules. Inside the pad cells only the
+  pad ring DRC reads the kit's rules.
 * A marker of the flow's shapes that falls on the same place and rule as one of the cells' own
   (within 5 nm) is not counted.
 * Markers within 1 um of the cut's border are not counted; the area outside the pad cells is read
-  whole by the sign-off command's drc with the main rules only.
+  whole by the sign-off command's drc with the main and extra rules.
 * The figures count markers, not places: a place that the report gives in two cells (for example
   TV2.b in a pdngen via cell and in sg13g2_IOPadVdd) counts twice.
 * scripts/tests/stream_stage.tcl repeats the finish stage's streaming call (flow/finish.tcl); it was

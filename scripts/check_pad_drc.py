@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 # The kit's DRC decks on the pad ring, cut out of the final GDS
 #
-# The sign-off command's drc reads no via cut inside a pad cell, and on a design of this size it leaves out the
-# kit's extra rules. Flow shapes do reach into the pads: the supply links, their vias and the signal wires to the
-# pad pins. This check cuts every pad, corner, pad filler and bond pad out of the GDS with a margin of MARGIN_UM
-# around it, and runs the kit's runner on the cut: the main rules and the extra rules (sg13g2_maximal), recommended
-# rules included, without density, which a cut cannot judge. It runs the same on a cut of the pad ring's cells
-# alone, in the same places. A marker that the cells alone give too is theirs and is listed, not counted. A marker
-# within EDGE_UM of the cut's border can come from the cut itself and is listed, not counted. Every other marker
-# fails the check. Run it with $PYTHON_EXE, which has the klayout module.
+# The sign-off command's drc reads no via cut inside a pad cell, and a release (signoff run --release) of over
+# 10,000 cells leaves out the kit's extra rules. Flow shapes do reach into the pads: the supply links, their vias
+# and the signal wires to the pad pins. This check cuts every pad, corner, pad filler and bond pad out of the GDS
+# with a margin of MARGIN_UM around it, and runs the kit's runner on the cut: the main rules and the extra rules
+# (sg13g2_maximal), recommended rules included, without density, which a cut cannot judge. It runs the same on a cut
+# of the pad ring's cells alone, in the same places. A marker that the cells alone give too is theirs and is listed,
+# not counted. A marker within EDGE_UM of the cut's border can come from the cut itself and is listed, not counted.
+# Every other marker fails the check. Run it with $PYTHON_EXE, which has the klayout module.
 
 import os
 import re

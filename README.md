@@ -195,8 +195,8 @@ Weaknesses found and not failing:
   63 bond pads (the flow platform's bondpad_70x70), Pad.fR (811 markers) and Pad.d1R (101, pad
   opening 11.2 um from Activ) where the kit's I/O cells meet their bond pads (runs pad-pdn-81d54f4
   and pad-pdn-7a469d5). They are misses of the layout against those rules.
-- The kit's extra rules (sg13g2_maximal) run on the pad ring only: the sign-off command leaves them
-  out on a design of over 10,000 cells, and no own check runs them on the core. The pad ring DRC
+- The sign-off command runs the kit's extra rules (sg13g2_maximal) on the whole chip, but inside the
+  pad cells only the pad ring DRC reads them. The pad ring DRC
   counts no marker within 1 um of its cut's border, nor one that falls on the same place and rule as
   a marker of the ring's cells alone.
 - The timing models in the views cover functional mode only.
