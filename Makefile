@@ -185,9 +185,9 @@ BIST_ACTIVITY ?= build/netsim/activity_bist/bist.activity
 POWER_ODB ?= $(FLOW_BUILD)/finish/finish.odb
 PHYSCHK ?= build/physchk
 OWN_CHECKS := scan-sim bist-sim four-state check-pinout check-utilization check-clock-trunks check-routing-layers \
-  check-clock-slew check-tm2-spacing check-static-ir check-supply-em check-loop-latency
+  check-clock-slew check-tm2-spacing check-static-ir check-supply-em check-loop-latency check-cell-vias
 .PHONY: own-checks bist-activity density-map check-routing-layers-bad check-antenna-strict check-antenna-strict-bad \
-  check-pad-drc check-pad-drc-bad $(OWN_CHECKS)
+  check-pad-drc check-pad-drc-bad check-cell-vias-bad $(OWN_CHECKS)
 
 # The antenna check takes about 25 minutes and the pad ring DRC about 15, so they run in the background beside the
 # others
@@ -311,6 +311,22 @@ check-pad-drc-bad:
 	grep -q '^FAIL pad_drc: [0-9]* markers of' $(PAD_DRC_BAD)/check.log
 	sed -n '/^counted markers/,/^markers that/p' $(PAD_DRC_BAD)/check.log | grep -q '^  TV2.a: '
 	sed -n '/^counted markers/,/^markers that/p' $(PAD_DRC_BAD)/check.log | grep -q '^  TV2.b: '
+
+# Flow vias against the cuts of the same layer inside the SRAMs and pad ring cells, which the sign-off command does not
+# read
+CELL_VIAS_GDS ?= $(FINISH)
+check-cell-vias:
+	CHECK_GDS=$(CELL_VIAS_GDS) $$PYTHON_EXE scripts/check_cell_vias.py
+
+# The same on a copy with the two TopVia2 cuts of make check-pad-drc-bad inside a vdd pad, where it must fail on
+# TopVia2 alone
+CELL_VIAS_BAD := build/checks/cell_vias_bad
+check-cell-vias-bad:
+	mkdir -p $(CELL_VIAS_BAD)
+	CHECK_GDS=$(CELL_VIAS_GDS) CHECK_BAD_GDS=$(CELL_VIAS_BAD)/bad.gds $$PYTHON_EXE scripts/tests/via_in_pad.py
+	! CHECK_GDS=$(CELL_VIAS_BAD)/bad.gds $$PYTHON_EXE scripts/check_cell_vias.py | tee $(CELL_VIAS_BAD)/check.log
+	grep -q '^FAIL cell_vias: [0-9]* flow cuts on or beside a cut inside an SRAM or pad ring cell (TopVia2 [0-9]*)$$' \
+	  $(CELL_VIAS_BAD)/check.log
 
 # Whole sign-off from a clean checkout: the flow to GDS and the views, the command, then the own checks and the view check
 .PHONY: signoff

@@ -31,7 +31,7 @@ sign-off run's outputs.
      - static IR
    * - ``CHECK_GDS``
      - ``build/flow/finish/simrx_top.gds``
-     - stricter antenna deck, pad ring DRC
+     - stricter antenna deck, pad ring DRC, flow vias at cell cuts
    * - ``CHECK_THREADS``
      - 4 (at most 4 for the antenna deck; 2 to 8 for the pad ring DRC)
      - stricter antenna deck, pad ring DRC
@@ -421,6 +421,27 @@ and TV2.b among the counted rules. On the GDS of run pad-pdn-7a469d5 (``PAD_DRC_
 
 The check took 11 to 14 minutes on 4 and 6 threads on those GDS files, most of it in the extra rules,
 which run in one process.
+
+Flow vias at cell cuts
+----------------------
+
+The sign-off command reads the kit's SRAMs and pads as black boxes and no via cut inside them, and
+the pad ring DRC reads only the pad ring. ``make check-cell-vias`` runs scripts/check_cell_vias.py
+(with ``$PYTHON_EXE``) on the final GDS (``CHECK_GDS``, top cell simrx_top). For each via layer of
+the kit (Via1 to Via4, TopVia1, TopVia2) it collects, over the whole chip, the flow's cuts (the
+router's and the power grid's via cells, ``VIA_*``, and any cut in the top cell) and the cuts inside
+the SRAMs (``RM_IHPSG13_*``) and the pad ring cells (I/O pads, corners, pad fillers, bond pads). A
+flow cut that overlaps or touches a cell's cut of the same layer, or stands closer than the layer's
+least space to one (0.22 um for Via1 to Via4, 0.42 um for TopVia1, 1.06 um for TopVia2), is counted,
+and one counted cut fails the check. The distance is that of the cell's cuts grown by the space less
+one database unit, whose corners are cut at 45 degrees, so a cut at a corner's diagonal is judged a
+little differently from the deck's Euclidean space. The check fails too when the GDS, the top cell,
+a via layer, the flow's via cells, or an SRAM or I/O pad is missing. The standard cells hold no via
+cut and are not read. The figures are ``cell_via_conflicts`` (counted cuts) and
+``cell_via_minutes``; the first 20 places of each layer are printed. ``make own-checks`` runs it.
+
+``make check-cell-vias-bad`` writes the copy of ``make check-pad-drc-bad`` (two TopVia2 cuts on the
+rail of the first sg13g2_IOPadVdd) and requires the check to fail on TopVia2 alone.
 
 Hand-off views
 --------------

@@ -358,6 +358,7 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 | `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 3 hours 21 minutes to the GDS and the views, 5 hours 26 minutes in all here on 8 threads (run flow-10) |
 | `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, 23 to 43 minutes here) in the background beside them and the pad ring DRC (`make check-pad-drc`) |
 | `make check-pad-drc`, `make check-pad-drc-bad` | The kit's main and extra DRC rules on the pad ring cut out of the final GDS, markers that the ring's cells give alone set aside; and the same on a copy with a TopVia2 cut too small and one too close inside a vdd pad, where it must fail on TV2.a and TV2.b |
+| `make check-cell-vias`, `make check-cell-vias-bad` | Every flow via cut of Via1 to TopVia2 against the cuts of the same layer inside the SRAMs and pad ring cells, over the whole final GDS (overlap, touch or less than the layer's least space fails; about a minute, one of the own checks); and the same on the copy of `make check-pad-drc-bad`, where it must fail on TopVia2 alone |
 | `make views`, `make check-views` | The hand-off views, and reading them back |
 | `make picture`, `make density-map` | The layout pictures in `runs/`, and a placement density map |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
