@@ -36,7 +36,7 @@ covers the finding. A finding stays open until that test exists and passes.
      - Front end k takes its decimation phase from a shared count modulo 25, offset by k.
      - Carrier loop latency script in operation, and the assertion that no two front ends deliver
        in one cycle
-     - closed: the assertion holds in every bench run, and the loop latency script measures every NCO update, second interpolants included, within 11 cycles without contention (runs beside flow-9, flow-10 and flow-11)
+     - closed: the assertion holds in every bench run, and the loop latency script measures every NCO update, second interpolants included, within 11 cycles without contention (runs beside flow-9, flow-10 and flow-11, and inside flow-16)
    * - R3
      - rx_reset and the reset synchronizer flops sit in the scan chains, and a shifted pattern
        resets a domain and clears the chains.
@@ -45,7 +45,7 @@ covers the finding. A finding stays open until that test exists and passes.
        rst_n is held high during shift.
      - Scan shift simulation on the final netlist with all ones and all zeros through the four
        chains
-     - closed: scan shift passes through all four chains on the final netlists of runs signoff-full2 to signoff-full4 and flow-5 to flow-8 (2,290 and 3 x 2,291 flops there), on flow-9 and flow-10 (2,294 and 3 x 2,295 flops), and on flow-11 (3 x 2,331 and 2,332 flops, with the testbench that places the rx_reset zero by the total shift count), and the shift constraints hold rst_n at 1 as the scan procedure does (Ibisbill-SIMRX specification, section Reset constraints)
+     - closed: scan shift passes through all four chains on the final netlists of runs signoff-full2 to signoff-full4 and flow-5 to flow-8 (2,290 and 3 x 2,291 flops there), on flow-9 and flow-10 (2,294 and 3 x 2,295 flops), on flow-11 (3 x 2,331 and 2,332 flops, with the testbench that places the rx_reset zero by the total shift count), and on flow-16 (2,404 and 3 x 2,405 flops), and the shift constraints hold rst_n at 1 as the scan procedure does (Ibisbill-SIMRX specification, section Reset constraints)
    * - R4
      - The unit estimates reach 36,500 cells, and a front-end band of 300 um would sit near 80%
        density after the tree and repair.
@@ -98,7 +98,7 @@ covers the finding. A finding stays open until that test exists and passes.
      - About 0.7 ns of hold repair ahead of each forwarded data pad, and the ring tree latency plus
        0.1 ns on the ring inputs, from spare setup.
      - Sign-off timing at the slow and fast corners in func and bist
-     - closed: hold and output hold are met at both corners in func and bist in runs signoff-full2 to signoff-full4, signoff-full6 (flow-5, hold +0.047 ns at fast) and signoff-full7 (flow-6, +0.052 ns at fast), the sign-off command of flow-7 (the same), that of flow-8 (+0.053 ns at fast), that of flow-10 (+0.051 ns at fast) and that of flow-11 (+0.057 ns at fast in func and bist), with three delay cells ahead of each forwarded data pad
+     - closed: hold and output hold are met at both corners in func and bist in runs signoff-full2 to signoff-full4, signoff-full6 (flow-5, hold +0.047 ns at fast) and signoff-full7 (flow-6, +0.052 ns at fast), the sign-off command of flow-7 (the same), that of flow-8 (+0.053 ns at fast), that of flow-10 (+0.051 ns at fast), that of flow-11 (+0.057 ns at fast in func and bist) and that of flow-16 (+0.050 ns at fast in every mode), with three delay cells ahead of each forwarded data pad
    * - R10
      - SRAM input hold of 0.83 to 0.92 ns exceeds a neighbour's clock-to-output by about 0.6 ns on
        over 300 pins per side, which would need hundreds of hold cells at the pin edges.
@@ -114,7 +114,7 @@ covers the finding. A finding stays open until that test exists and passes.
        as held data when the synchronized done rises.
      - BIST simulation on the final netlist with a faulty SRAM model that fails in the last word
        read
-     - closed: on the final netlists of runs signoff-full2 to signoff-full4, flow-5 to flow-8, flow-10 and flow-11, BIST passes with the kit's model (fail 0) and the faulty model reports fail 1 when done is first seen
+     - closed: on the final netlists of runs signoff-full2 to signoff-full4, flow-5 to flow-8, flow-10, flow-11 and flow-16, BIST passes with the kit's model (fail 0) and the faulty model reports fail 1 when done is first seen
    * - C1
      - Two subcarriers whose Costas loops lock 180 degrees apart cancel in the sum.
      - high
@@ -130,7 +130,7 @@ covers the finding. A finding stays open until that test exists and passes.
      - EM and IR are checked for both workloads, each at 1.25 times its own power (1.6% and 48% of
        the DC limit at its own power).
      - Project supply scripts for IR and EM on the functional and the BIST workload
-     - closed: on the database of run flow-11 BIST draws 96.79 mW against 73.76 mW functional, and at 1.25 times that peak IR drop is at most 1.462% and supply EM at most 85.0% of the derated limit for both workloads (flow-10: 0.841% and 86.5%, flow-8: 0.804% and 84.3%, flow-6 and flow-7: 0.790% and 81.3%, flow-3: 0.841% and 88.8%)
+     - closed: on the database of run flow-16 BIST draws 96.87 mW against 73.91 mW functional, and at 1.25 times that peak IR drop is at most 0.923% and supply EM at most 97.4% of the derated limit for both workloads, each pad connection included (flow-11: 1.462% and 85.0%, flow-10: 0.841% and 86.5%, flow-8: 0.804% and 84.3%, flow-6 and flow-7: 0.790% and 81.3%, flow-3: 0.841% and 88.8%)
    * - C3
      - A shared two-entry queue for second interpolants overflows when three subcarriers need one
        at the same time, and an interpolant is lost.
@@ -156,7 +156,7 @@ covers the finding. A finding stays open until that test exists and passes.
      - The swap waits for a strobe that sets no second interpolant.
      - Bench runs in which subcarriers swap (cases reference_fade, search_fade, relock, ppm,
        agc_surge and subset), compared with the reference model, and the loop latency script
-     - closed: the bench runs pass on the RTL and on flow-11's netlists, and the loop latency
+     - closed: the bench runs pass on the RTL and on the netlists of flow-11 and flow-16, and the loop latency
        script measures every NCO update of test=workload and test=ppm (in which subcarriers 0 and 4
        of case ppm swap) within 11 cycles
    * - L2

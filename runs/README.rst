@@ -434,13 +434,35 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - not counted
      - ``r21_pad_ring_topvia2.rst``
    * - flow-16
-     - 7a469d5 (``make signoff`` from a fresh clone; own checks of a0f0671 pulled in)
-     - scan shift ECO session, running when this was written
-     - -1.977 after detailed routing (extracted); +0.151 after the second ECO session (extracted)
-     - 0 after the second ECO session
-     - +0.082 slow, +0.050 fast (func, second ECO session)
-     - 0
-     - router 0 violations after detailed routing; taper steps 0 markers left in every ECO session;
-       no drc verdict
-     - not counted
-     - ``r21_pad_ring_topvia2.rst``
+     - 7a469d5's flow, RTL and constraints (``make signoff`` in a fresh clone, locked limits beside
+       it; pulled to a0f0671 at detailed routing and to 383d6a1 before the sign-off command)
+     - filled GDS, views, whole sign-off, own checks, view check
+     - +0.151 / +0.151 (sign-off); -1.977 after detailed routing (extracted)
+     - 0.00
+     - +0.050 fast in every mode, +0.082 slow
+     - 0 at global route
+     - 0 markers (811 Pad.fR inside pad cells not counted); SIGNOFF PASS (29 passed, lock
+       included); pad ring DRC 0 counted; flow vias at cell cuts 0
+     - 70,579 counted by sign-off, 61.38%
+     - ``r22_closing_run_flow16.rst``
+   * - repro-383d6a1
+     - 383d6a1 (``make route_detail`` in a second fresh clone)
+     - detailed routing
+     - -0.021 at global route; -1.977 after detailed routing (extracted)
+     - as flow-16
+     - as flow-16
+     - 0 at global route
+     - netlist and databases from the floorplan through detailed routing byte for byte flow-16's
+       (global route's database: DEF, guides and slack equal)
+     - as flow-16
+     - ``r22_closing_run_flow16.rst``
+   * - release-16
+     - 683e010's configuration on flow-16's files (``signoff run --release``)
+     - release run of the sign-off command
+     - +0.151 / +0.151 (sign-off)
+     - 0.00
+     - +0.050 fast
+     - as flow-16
+     - running when this was written
+     - as flow-16
+     - ``r22_closing_run_flow16.rst``

@@ -245,7 +245,8 @@ the strobe swaps of case ppm: 33,721 first and 19 second interpolant updates, at
 cycles, and 12 updates that waited behind other entries for up to 4 cycles. The spare item of the
 floorplan check on the final database reads 98 groups with the farthest row point 219.4 um away. The
 placement density of flow-11's final database is ``r18_density.png`` (``make density-map``), and the
-layout pictures ``simrx_plan.png`` and ``simrx_layout.png`` are of flow-11's GDS.
+layout pictures ``simrx_plan.png`` and ``simrx_layout.png`` were of flow-11's GDS until flow-16's
+replaced them (record ``r22_closing_run_flow16.rst``).
 
 The scan shift simulation shifted every chain right (``0 of 2331 flops wrong`` for each pattern),
 then failed its last step:

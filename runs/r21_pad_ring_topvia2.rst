@@ -128,8 +128,8 @@ with slow setup +0.006 ns, hold +0.083 ns slow and +0.050 ns fast after extracti
 session's taper step read the six kept segments and found 0 markers, and after it slow setup read
 +0.151 ns and hold +0.082 ns; the third session's step found 0 as well. The scan shift session
 (76 delay cells at the scan ports, fast corner) was extracting at 07:32 UTC, and the run had reached
-no GDS, no sign-off command and no own check when this record was written; the pad ring DRC has
-therefore not run on a final GDS of 7a469d5.
+no GDS, no sign-off command and no own check when this record was written. Its end, the sign-off
+command and the pad ring DRC on its final GDS are in record ``r22_closing_run_flow16.rst``.
 
 Open items and weaknesses
 -------------------------

@@ -8,50 +8,39 @@ the subcarriers in SRAM and combines them, weighted by SNR, into one 4-bit soft-
 140 MHz core clock as one flat level, `simrx` (top module `simrx_top`, core `simrx_core`), with five
 subcarriers, six SRAMs and a pad ring in the previous part's pinout.
 
-![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-11)](runs/simrx_plan.png)
+![Plan view of the final layout without fill: SRAM rows, standard-cell area, TopMetal1 and TopMetal2 straps, pad ring (run flow-16)](runs/simrx_plan.png)
 
-Release 1.3, commit 6e6ba52, is the signed-off release. Its closing run flow-11, `make signoff`
-from a fresh clone of commit dc5903e, builds the full-size chip from RTL through scan, clock trees,
-routing, the ECO sessions, fill and a GDS with pad ring and seal ring, then runs the whole sign-off
-command, which gives `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`. The own checks pass on flow-11's files except the scan shift simulation of that
-clone, whose testbench placed the zero for rx_reset by the wrong shift count, so `make signoff`
-exited 2. The corrected testbench (commit 484c909) passes on flow-11's netlist (section Closing
-runs). Release run release-11, the sign-off command's release run on flow-11's files from a fresh
-clone of 6e6ba52 with the locked limits beside it and the new bench cases, gives `SIGNOFF PASS
-simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Release 1.3).
+Release 1.4, commit 683e010, is the signed-off release. Its closing run flow-16, `make signoff` in a
+fresh clone whose flow, RTL and constraints equal those of the head, builds the full-size chip from
+RTL through scan, clock trees, routing, the ECO sessions, fill and a GDS with pad ring and seal
+ring, then runs the whole sign-off command, which gives `SIGNOFF PASS simrx: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`, and the own checks and the view check, which
+all pass (`own checks failed: none`, `pass views`). Release run release-16, the sign-off command's
+release run on flow-16's files from a fresh clone of 683e010 with the locked limits beside it, had
+not ended when this was written (section Release 1.4; record `r22_closing_run_flow16.rst`).
 
-The RTL at the head of main differs from dc5903e, the commit that flow-11 built, by the carrier
-loop's frequency-correction hold (commit e159ffe; Ibisbill-SIMRX specification, sections Loop engine
-and Loop gains). The flow differs by the ECO's repair of slew misses at load pins (commit 7e5ccf7)
-and by the step that widens the clock trunks' pin access tapers (commits c9b6e8e and 6a57845;
-specification, section Trunk rule). The last signed-off layout is flow-11's, of commit dc5903e.
-Release 1.3 still loses lock for good after a fade of about 20 ms: its frequency correction drifts
-through the fade beyond the carrier loop's pull-in, so that a subcarrier, or the whole receiver
-after a beam interruption, does not lock again when the signal returns (record
-`r19_carrier_hold_through_fades.rst`).
+Against release 1.3 it carries three mends, each in the layout of flow-16:
 
-Release 1.3's layout breaks the kit's TopVia2 rules TV2.a (cut width 0.9 um) and TV2.b (cut space
-1.06 um) in its six vdd pads. Its power grid stage laid a TopVia2 array where each vdd pad link on
-TopMetal2 crosses the pad's TopMetal1 vdd rail, over the array that the pad cell has there already.
-The sign-off command's drc reads no via cut inside a pad cell, so its `SIGNOFF PASS` does not cover
-them. Flow-11's GDS is not on this machine and was not checked again, but its power grid script is
-the one of commit 81d54f4, and the pad ring DRC finds 2,184 TV2.a and 6,000 TV2.b markers, all in
-those six pads, on a GDS streamed from 81d54f4's power grid stage (run pad-pdn-81d54f4). From commit
-7a469d5 the grid stage removes its vias inside the I/O pads as it does inside the bond pads, and the
-same check finds none on 7a469d5's power grid stage (run pad-pdn-7a469d5). `make check-pad-drc`, one
-of the own checks, runs the kit's main and extra rules on the pad ring cut out of the final GDS
-(Physical and timing checks, section Pad ring DRC; record `r21_pad_ring_topvia2.rst`).
+- The carrier loop holds the frequency correction of an unlocked subcarrier without signal
+  (Ibisbill-SIMRX specification, sections Loop engine and Loop gains). Release 1.3's correction
+  drifts through a fade beyond the carrier loop's pull-in, so that after a fade of about 20 ms a
+  subcarrier, or the whole receiver after a beam interruption, does not lock again when the signal
+  returns (record `r19_carrier_hold_through_fades.rst`). On the RTL of release 1.4 the cases
+  long_fade_one (30 ms) and long_fade_all (20 ms) regain rx_lock 23.1 and 21.4 us after the return
+  and decide every bit after it.
+- The flow widens the clock trunks' pin access tapers as rectangles that the router reads, checks
+  them in a session of their own and routes neighbours again (specification, section Trunk rule;
+  record `r20_trunk_taper_widening.rst`), and the ECO repairs slew misses at load pins.
+- The power grid stage lays no TopVia2 of the pad links inside the I/O pads. Release 1.3's layout
+  breaks the kit's TopVia2 rules TV2.a (cut width 0.9 um) and TV2.b (cut space 1.06 um) in its six vdd
+  pads, where its grid stage laid a 7 x 33 TopVia2 array over the pad cell's own (record
+  `r21_pad_ring_topvia2.rst`). The sign-off command's drc reads no via cut inside a pad cell, so
+  release 1.3's `SIGNOFF PASS` did not show them. On flow-16's final GDS the kit's main, extra and
+  recommended rules give no marker in the pad ring beyond those of the kit's cells alone (`make
+  check-pad-drc`), and no flow via of any layer lands on or beside a cut inside an SRAM or a pad
+  ring cell (`make check-cell-vias`).
 
-No layout of the head's RTL is signed off. Flow-13, of commit 7e5ccf7, failed the routing and DRC
-items on four Metal2 spacing markers at clock trunk tapers that the flow widened after routing.
-Flow-15, of the head's flow with the mended taper step, cleared those places in its first ECO
-session and had not reached its sign-off command when this was written (section Layout of the head,
-record `r20_trunk_taper_widening.rst`). Flow-16, `make signoff` from a fresh clone of 7a469d5 (the
-mended pad links), was in its last ECO session when this was written, with 0 taper markers left in
-every session and slow setup +0.151 ns after extraction: no GDS, no sign-off command, no own checks. `signoff/pending` holds both misses of flow-13.
-
-Release 1.3 changes the timing loop's acquisition and lock rules (Ibisbill-SIMRX specification,
+Release 1.3 changed the timing loop's acquisition and lock rules (Ibisbill-SIMRX specification,
 sections Loop engine and Loop gains), because release 1.2's loop dropped or doubled a symbol in some
 lock-ins near the edges of the plus or minus 1,000 ppm tolerance and after fades. A subcarrier now
 locks only with its strobes near the symbol centres (a timing metric), with a weight and with no
@@ -82,74 +71,75 @@ samples, a rejected alignment search keeps the alignment, the ring answers SC_ST
 subcarriers itself, and a strobe that follows a midpoint is issued behind it. Record
 `r18_timing_loop_lock_rules.rst` gives the timing loop's acquisition and lock rules, after
 simulations showed symbols dropped and doubled within the timing tolerance, and record
-`r19_carrier_hold_through_fades.rst` the last, which no signed-off layout holds yet: the hold of the
-frequency correction without signal, after simulations showed lock lost for good after fades of
+`r19_carrier_hold_through_fades.rst` the last, which release 1.4 is the first to hold: the hold of
+the frequency correction without signal, after simulations showed lock lost for good after fades of
 about 20 ms.
 
 ## Targets and results
 
-Every figure below is from run flow-11, `make signoff` from a fresh clone of commit dc5903e, and its
-sign-off command (record `r18_timing_loop_lock_rules.rst`), unless the row names another run. The
-own checks marked "beside flow-11" are the project's scripts run on flow-11's final database, GDS,
-netlist, parasitics and currents from a second clone (commits 802ebdb and 484c909, whose scripts
-equal dc5903e's but for the scan shift testbench) while flow-11's sign-off command ran; flow-11's
-own `make own-checks` and `make check-views` ran after it. Release run release-11 reran the bench,
-coverage, mutants and gate-level runs with the bench of the release commit, which holds the new
-lock-in and takeover cases. The figures of flow-10 are in record `r17_closing_run_flow10.rst`.
+Every figure below is from run flow-16, `make signoff` in a fresh clone of 383d6a1 (flow, RTL and
+constraints as at the head), and its sign-off command, own checks and view check (record
+`r22_closing_run_flow16.rst`), unless the row names another run. Release run release-16 reran the
+bench, coverage, mutants and gate-level runs with the release commit's configuration. The figures
+of flow-11 (release 1.3) are in record `r18_timing_loop_lock_rules.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 (the bench group passes) | flow-11, release-11 |
-| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL (bench 17 of 17 items), with six lock-ins from rx_reset at +1000, +990, -1000 and -990 ppm, a fade-and-takeover at -10.1 ppm, back-to-back alignment searches and unequal strobe levels, each judged from rx_lock against every transmitted bit; 24 of 24 on the netlists | release-11 |
-| Line and branch coverage | 90% each | 98.7% lines, 97.4% branches | release-11 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 (survivors 6, 12, 29 and 99, 100, 105, 109); inside flow-11, with the bench of dc5903e, 26 of 30 and 15 of 20 (also 7 and 93) | release-11 |
-| Setup, slow corner, every mode | no negative slack | +0.162 ns, a register path (`u_reg_ring.u_core_side.cfg_sc_enable[1]` into the loop engine's `pending[0]`) | flow-11 |
-| Recovery and removal | no negative slack | recovery +1.082 ns at slow, removal +0.321 ns at fast | flow-11 |
-| Hold, every corner, every mode | no negative slack | +0.049 ns at fast in shift (scan_en into a loop engine register's scan enable), +0.057 ns at fast in func and bist (a scan link into a front end); the AGC gain paths into the core_div4 output registers read +0.504 ns at slow and +0.174 ns at fast | flow-11 |
-| Slew and capacitance | Liberty limits | pass in every mode and corner (electrical 28 of 28 items); the 19 pad pins that face the board are judged by their delay tables' range | flow-11 |
-| Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | pass (clocks group, 33 of 33 items): clock-pin slew 91.8 ps at typical; port skew at most 0.146 ns in func and bist (core_clk, limit 0.5 ns) and 0.829 ns in shift (limit 1.2 ns) | flow-11 |
-| Slew at every clock tree pin at typical, every mode (specification, section Tree pin slew) | 150 ps at register and SRAM clock pins, clock gate and mux inputs, the divided clock's source buffer and the out_clk pad input; 300 ps at buffer inputs | pass: register 0.092 ns, SRAM 0.040, clock gate input 0.086, mux input 0.080, divider buffer input 0.040, out_clk pad input 0.048, buffer input 0.231 | own checks beside flow-11 |
-| Parasitics of every loaded net | extracted and connected | pass at every corner | flow-11 |
-| Routing rules | no violation | pass: no short, violation or open | flow-11 |
-| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | pass: no gate over 200 | own checks beside flow-11 |
-| Carrier loop latency without contention, every NCO update | at most 12 core cycles | 11 cycles, second interpolants and swapped strobes included; an update waits up to 4 cycles more behind another front end's sample | own checks beside flow-11 |
-| Static IR drop at 1.25 times peak, both workloads | 2% per rail | pass: functional 0.786%, BIST VDD 1.462% and VSS 0.765% (power 73.76 mW functional, 96.79 mW BIST, at 1.25 times peak); the BIST VDD figure is the drop at one clock trunk buffer, `clkbuf_7_100_0_clock_trunk_net_regs` | flow-11 |
-| Supply EM at 1.25 times peak, both workloads | 60% of the LEF DC limit | pass: worst segment at 85.0% of that derated limit, about 51% of the DC limit (functional VSS; functional VDD 72.5%, BIST VDD 53.3% and VSS 59.3% of the derated limit) | flow-11 |
-| Clock root and first-level trunks | twice minimum width | pass: 49 segments on 7 nets at twice minimum width or more, 1 pad pin access segment at the router's width | own checks beside flow-11 |
-| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 85,687 signal and clock nets (the bond pad terminals on TopMetal2 set aside as pad pins) | own checks beside flow-11 |
-| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 3 x 2,331 and 2,332 flops, 9,328 cycles (with the testbench of 484c909; the clone of dc5903e failed on its testbench fault) | own checks beside flow-11 on flow-11's netlist |
-| No unknown control output after reset (four-state) | none | none in 3,202 checks | own checks beside flow-11 |
-| Pinout against the previous part | equal | all 63 pads in order and cell | own checks beside flow-11 |
-| Utilization | 52% start, at most 62% | 60.08% | own checks beside flow-11 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | own checks beside flow-11 |
-| Spare cells within reach of every row | 220 um Manhattan (specification, section Spare cells) | 98 groups; farthest row point 219.4 um away in the final database | spare item of the floorplan check (`scripts/check_floorplan.tcl`) on flow-11's final database |
-| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-11 |
-| DRC with density, LVS | clean | DRC clean (3 of 3 items, with density; 811 Pad.fR markers inside the kit's pad cells not counted); LVS clean (24 of 24 items); the command reads no cut inside a pad, and flow-11's six vdd pads hold the TV2.a and TV2.b faults of the pad links' vias (by its power grid script, not checked on its GDS) | flow-11 |
-| Kit DRC in the pad ring cut out of the GDS, main, extra and recommended rules (`make check-pad-drc`) | no marker beyond those of the ring's cells alone | 0 counted on the power grid stage of 7a469d5 (8,184 TV2.a and TV2.b on that of 81d54f4); the cells alone give 9,072 Pad.kR (every TopVia2 of the platform's bond pads under the passivation opening), 811 Pad.fR and 101 Pad.d1R (the kit's I/O cells at their bond pads), misses of the kit's recommended rules by those cells | pad-pdn-7a469d5, pad-pdn-81d54f4 (record `r21_pad_ring_topvia2.rst`) |
-| Power, functional workload (slow corner) | input to IR and EM | 77.74 mW on the run test=workload (clock tree 22.6 mW, leakage 0.09 mW) | flow-11 |
-| Hand-off views read back | every pin and port agrees, every port constrained | pass: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func | flow-11 |
-| Cell count | about 32,000 (sign-off bar 96,000) | 68,802 cells, buffers and ties aside (73,952 from synthesis, 87,988 placed) | flow-11 |
+| Soft-decision throughput (`bench_min_soft_kbps`) | at least 1,990 per ms | 2,000 (the bench group passes) | flow-16 |
+| Bench runs, RTL and gate level | every run passes | 12 of 12 on the RTL (bench 17 of 17 items), among them the lock-ins at the edges of the timing tolerance, the fade-and-takeover and fade_hold; 24 of 24 on the synthesis and final netlists, each from 4 seeds; fade_hold on both netlists reads the frequency correction 0 before the fade and near its end (model 0), regains rx_lock 27.7 us after the return and decides bits 4,772 to 5,315 with 0 errors | flow-16 |
+| Lock again after long fades (RTL; hand-off sheet: a faded subcarrier rejoins, the receiver resumes without the host) | rx_lock and every bit after the return | long_fade_one (one subcarrier, 30 ms): rx_lock 23.1 us after the return, bits 442 to 2,396 with 0 errors; long_fade_all (all five, 20 ms): 21.4 us, bits 408 to 2,363 with 0 errors | `make long-fades` in flow-16's clone |
+| Line and branch coverage | 90% each | 98.5% lines, 97.3% branches | flow-16 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 (survivors 6, 12, 29 and 99, 100, 105, 109) | flow-16 |
+| Setup, slow corner, every mode | no negative slack | +0.151 ns in func and bist, a register path (`u_core.u_combiner.release_tag[2]_reg` into `u_core.u_combiner.sum[10]_reg`); +17.158 ns in shift | flow-16 |
+| Recovery and removal | no negative slack | recovery +0.585 ns at slow, removal +0.262 ns at fast | flow-16 |
+| Hold, every corner, every mode | no negative slack | +0.050 ns at fast in every mode (a scan link into a front end's CIC register), +0.082 ns at slow | flow-16 |
+| Slew and capacitance | Liberty limits | pass in every mode and corner (electrical 28 of 28 items); the 19 pad pins that face the board are judged by their delay tables' range | flow-16 |
+| Clock-pin slew at typical, port skew | at most 150 ps, 0.5 ns | pass (clocks group, 33 of 33 items): clock-pin slew 98.1 ps at typical; port skew at most 0.197 ns in func and bist (core_clk, limit 0.5 ns) and 0.791 ns in shift (limit 1.2 ns) | flow-16 |
+| Slew at every clock tree pin at typical, every mode (specification, section Tree pin slew) | 150 ps at register and SRAM clock pins, clock gate and mux inputs, the divided clock's source buffer and the out_clk pad input; 300 ps at buffer inputs | pass (func): register 0.098 ns, SRAM 0.039, clock gate input 0.111, mux input 0.073, divider buffer input 0.068, out_clk pad input 0.053, buffer input 0.255 | flow-16 |
+| Parasitics of every loaded net | extracted and connected | pass at every corner | flow-16 |
+| Routing rules | no violation | pass: no short, violation or open | flow-16 |
+| Antenna ratio on the final GDS in the kit's deck made stricter (diffusion protects a gate only on the layers through which it already joins the net) | no gate at 200 or over | pass: no gate over 200 and no other marker | flow-16 |
+| Carrier loop latency without contention, every NCO update | at most 12 core cycles | 11 cycles, second interpolants and swapped strobes included; in case ppm 10 updates waited up to 3 cycles behind other front ends' entries | flow-16 |
+| Static IR drop at 1.25 times peak, both workloads | 2% per rail | pass: functional 0.776%, BIST VDD 0.886% and VSS 0.923% (power 73.91 mW functional, 96.87 mW BIST without pads; the drop at 1.25 times peak), the supplies fed at the pads; the command's own figure for the functional workload 0.419% VDD, 0.474% VSS | flow-16 |
+| Supply EM at 1.25 times peak, both workloads, every wire and via of both rails and each pad connection | 60% of the LEF DC limit | pass: worst segment at 97.4% of that derated limit, about 58% of the DC limit (a Metal1 rail of functional VSS at (3023.93, 816.48) um); functional VDD 73.5%, BIST VDD 42.6% and VSS 41.1% of the derated limit; TopMetal2 (grid straps and pad links) at most 18.2% and TopVia2 at most 14.3%; pad connection currents 12.6 to 28.2 mA a pad | flow-16 |
+| Clock root and first-level trunks | twice minimum width | pass: 71 segments on 8 nets at twice minimum width or more, 1 pad pin access segment at the router's width | flow-16 |
+| Signal routing layers | Metal1 to Metal5 | pass: every wire and via of 87,885 signal and clock nets (the bond pad terminals on TopMetal2 set aside as pad pins) | flow-16 |
+| BIST and scan shift on the final netlist | pass in simulation | BIST done 18,447.7 ns after bist_en, fail 0 with the kit's model and 1 with the faulty model; scan shift through chains of 2,404 and 3 x 2,405 flops, 9,620 cycles | flow-16 |
+| No unknown control output after reset (four-state) | none | none in 3,202 checks | flow-16 |
+| Pinout against the previous part | equal | all 63 pads in order and cell | flow-16 |
+| Utilization | 52% start, at most 62% | 61.38% | flow-16 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | pass | flow-16 |
+| Spare cells within reach of every row | 220 um Manhattan (specification, section Spare cells) | 98 groups; farthest row point 219.4 um away in the final database | spare item of the floorplan check (`scripts/check_floorplan.tcl`) on flow-16's final database |
+| Die area (outline fixed at RTL freeze) | at most 6,221,000 um2 | 6,220,924 um2 (3,428.64 x 1,814.40 um) | flow-16 |
+| DRC with density, LVS | clean | the kit's main and extra rules hold on flow-16's GDS, inside the pads too: the sign-off command's drc (863 rules, main and extra, with density) passes with 0 markers (811 Pad.fR markers where a bond pad meets its I/O cell noted, not counted) and reads no cut inside the SRAMs and pad cells; the pad ring DRC (main, extra and recommended rules on the pad ring cut out of the GDS) counts 0 markers beyond those of the ring's cells alone, and no flow via lands on or beside a cut inside an SRAM or pad cell; the kit's pad ring cells themselves break three recommended rules (Pad.kR 9,072, Pad.fR 811, Pad.d1R 101 markers), listed as misses below; LVS clean (24 of 24 items) | flow-16 |
+| Kit DRC in the pad ring cut out of the GDS, main, extra and recommended rules (`make check-pad-drc`) | no marker beyond those of the ring's cells alone | pass: 0 counted; the cells alone give 9,072 Pad.kR (every TopVia2 of the platform's bond pads under the passivation opening), 811 Pad.fR and 101 Pad.d1R (the kit's I/O cells at their bond pads), misses of the kit's recommended rules by those cells; 20,396 markers at the cut's border not counted (fill shapes and vss step vias that the cut halves, read whole by the sign-off command's drc) | flow-16 |
+| Flow vias at cuts inside the SRAMs and pad ring cells (`make check-cell-vias`) | no flow cut on or within its layer's least space of a cell's cut | pass: 0 on Via1 to Via4, TopVia1 and TopVia2 (run from commit d520c98 on flow-16's GDS) | flow-16 |
+| Power, functional workload (slow corner) | input to IR and EM | 77.97 mW on the run test=workload (clock tree 22.6 mW, pads 4.06 mW, leakage 0.10 mW) | flow-16 |
+| Hand-off views read back | every pin and port agrees, every port constrained | pass: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func | flow-16 |
+| Cell count | about 32,000 (sign-off bar 96,000) | 70,579 cells, buffers and ties aside (75,880 from synthesis, 90,150 placed) | flow-16 |
 
 ## Closing runs
 
-Flow-11 is `make signoff` from a fresh clone of dc5903e (8 threads), with a copy of the locked
-limits beside the clone. It took 2 hours 44 minutes from synthesis to the filled GDS, a few minutes
-for the views, 76 minutes for the sign-off command (drc 4,274 s) and 32 minutes for its own
-checks and view check after it (record `r18_timing_loop_lock_rules.rst`).
+Flow-16 is `make signoff` in a fresh clone on 8 threads, with a copy of the locked limits beside the
+clone. Its synthesis and floorplan ran at 81d54f4 and its later stages at 7a469d5; the clone was
+pulled to a0f0671 at detailed routing and to 383d6a1 before its sign-off command, and none of these
+commits changes the flow, RTL or constraints after 7a469d5 (383d6a1 removes flow-13's two rows from
+`signoff/pending`). A second fresh clone of 383d6a1 ran `make route_detail`, and its netlist and
+its databases from the floorplan through detailed routing are byte for byte flow-16's (global
+routing's database differs in some bytes; its DEF, route guides and slack are equal), so flow-16's
+layout is the one that `make signoff` of a clean checkout gives. The stages from the grid to the
+views took about 5 hours 40 minutes, the sign-off command 3 hours 14 minutes (drc 10,152 s, beside
+other runs), and the own checks and view check 41 minutes after it (record
+`r22_closing_run_flow16.rst`).
 
 | Run | Verdict |
 |---|---|
-| The sign-off command inside flow-11 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (lock passes) |
-| Own checks beside flow-11, on its files | BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, loop latency and the stricter antenna deck pass; scan shift failed from the clone of 802ebdb on the testbench fault below and passes from 484c909 |
-| Own checks and the view check inside flow-11 (`make own-checks`, `make check-views`, after the command) | `own checks failed: scan-sim` (the testbench fault below; every other own check passes, static IR and supply EM among them), and `pass views: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func`; `make signoff` exited 2 on the scan shift failure |
+| The sign-off command inside flow-16 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (lock passes) |
+| Own checks and the view check inside flow-16 (`make own-checks`, `make check-views`, after the command) | `own checks failed: none` (scan shift, BIST with the kit's and the faulty model, four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, static IR, supply EM, loop latency, the stricter antenna deck and the pad ring DRC), and `pass views: the abstract, 3 models and the netlists agree on 47 pins, and every port of the block is constrained in func` |
+| `make check-cell-vias` from commit d520c98 on flow-16's GDS (not among flow-16's own checks, which are those of 383d6a1) | `pass cell_vias: no flow cut of Via1, Via2, Via3, Via4, TopVia1, TopVia2 within its least space of a cut inside the SRAMs and pad ring cells` |
+| `make long-fades` in flow-16's clone | `long_fade_sim: PASS in 273 s` |
 
-The scan shift testbench placed the zero that keeps rx_reset low after the shift by the shift
-count of its own chain. Flow-11's chains are 2,331, 2,331, 2,331 and 2,332 flops long with rx_reset
-in a chain of 2,331, which went on shifting ones for 4 cycles until the longest chain ended, so
-rx_reset was 1 when test_mode fell and the core, ADC and divided-clock domains reset. The shift
-itself was right on every chain. Commit 484c909 places the zero by the total shift count, and the
-check then passes on flow-11's netlist: `SCAN SHIFT PASS chains 4 lengths 2331 2331 2331 2332
-cycles 9328`.
+No ECO script or metal patch was written for flow-12 to flow-16, so none is left in the tree.
 
 Weaknesses found and not failing:
 
@@ -184,62 +174,63 @@ Weaknesses found and not failing:
   tree pins, because the routed repairs split slow leaves behind buffers whose input wires are
   judged only once routed.
 - The floorplan check's utilization and scan items judge the placement database; on the final
-  database they fail (60.1% against the 52% start, and the scan_in ports drive delay cells, not scan
+  database they fail (61.4% against the 52% start, and the scan_in ports drive delay cells, not scan
   flops), so only its spare item is read there.
-- The static IR check's worst BIST drop on VDD, 1.462% at 1.25 times peak, sits at one clock trunk
-  buffer (`clkbuf_7_100_0_clock_trunk_net_regs`), while the VDD average and every VSS figure are
-  near flow-10's (0.831% and 0.841% there). The cause of that local drop was not looked into.
+- Supply EM passes with a thin margin: the worst segment, a Metal1 rail of functional VSS at
+  (3023.93, 816.48) um, carries 97.4% of the derated limit (flow-11: 85.0%). Utilization, 61.38%,
+  lies 0.62 points under its bar of 62%.
 - DRC notes the recommended rule Pad.fR inside the kit's pad cells, not counted.
 - The pad ring's own cells break three of the kit's recommended rules, which the pad ring DRC sets
   aside as theirs: Pad.kR (no TopVia2 under a passivation opening) on all 9,072 TopVia2 cuts of the
   63 bond pads (the flow platform's bondpad_70x70), Pad.fR (811 markers) and Pad.d1R (101, pad
-  opening 11.2 um from Activ) where the kit's I/O cells meet their bond pads (runs pad-pdn-81d54f4
-  and pad-pdn-7a469d5). They are misses of the layout against those rules.
+  opening 11.2 um from Activ) where the kit's I/O cells meet their bond pads (flow-16's final GDS,
+  and runs pad-pdn-81d54f4 and pad-pdn-7a469d5). They are misses of the layout against those rules.
+  The cells alone are cut out in their places in the ring, so a marker that only their abutment
+  gives is set aside too; no pad ring cell was checked alone, outside the ring.
 - The sign-off command runs the kit's extra rules (sg13g2_maximal) on the whole chip, but inside the
-  pad cells only the pad ring DRC reads them. The pad ring DRC
-  counts no marker within 1 um of its cut's border, nor one that falls on the same place and rule as
-  a marker of the ring's cells alone.
+  pad cells only the pad ring DRC reads them. The pad ring DRC counts no marker within 1 um of its
+  cut's border, nor one that falls on the same place and rule as a marker of the ring's cells alone.
+  On flow-16's GDS 20,396 markers lie at the border: 20,186 fill rules on fill shapes that the cut
+  halves and 210 TopVia2 markers of the west and east vss step vias, places that the sign-off
+  command's drc reads whole and passes.
+- Inside the SRAMs only the flow vias' distance to the cells' cuts is checked (`make
+  check-cell-vias`); the sign-off command checks spacing and shorts of the flow's metal to theirs.
+  The check's distance uses the cells' cuts grown with corners cut at 45 degrees, not the deck's
+  Euclidean space. scripts/check_cell_vias.py repeats six lines of scripts/check_pad_drc.py that
+  read the GDS and its top cell.
+- Flow-16's stages up to detailed routing were shown equal to those of a clean checkout by a second
+  run; its ECO, finish and views stages were not run twice.
 - The timing models in the views cover functional mode only.
 
-## Layout of the head
+## Release 1.4
 
-No layout of the head's RTL is signed off; `signoff/pending` holds the routing and DRC misses of
-flow-13. The runs on the head's RTL (records `r19_carrier_hold_through_fades.rst` and
-`r20_trunk_taper_widening.rst`):
+Release 1.4 is commit 683e010, and it is the signed-off release. It differs from 383d6a1, the
+commit of closing run flow-16's sign-off command, in documents, in `runs/signoff.csv`, which holds
+flow-16's figures, and in the own check `make check-cell-vias` (d520c98), which ran on flow-16's GDS
+beside its own checks. None of these changes the RTL, flow or constraints, so `make signoff` of a
+checkout of 683e010 builds flow-16's layout again. It is supported by flow-16 (sections Targets and
+results, Closing runs) and by run release-16, the sign-off command's release run on flow-16's files
+from a fresh clone of 683e010 with the locked limits beside it, which reran the bench, coverage,
+mutants and gate-level runs, and had not ended when this was written. Its record item compares the figures with the
+committed `runs/signoff.csv`.
 
-| Run | Commit | Reached | Result |
-|---|---|---|---|
-| flow-13 | 7e5ccf7 (`make signoff` from a fresh clone, locked limits beside it) | filled GDS, views, the sign-off command but its drc item | routing fails (4 of 5 items: 4 Metal2 spacing markers, 0.18 um against 0.21 um, at clock trunk tapers widened after routing); the kit's deck reports 3 M2.b and 1 M2.e there; every other group passes: lock, design, size, placement, structure, antenna, equiv, crossings, grid, bench (17 of 17), parasitics, electrical (28 of 28), slack (57 of 57), corners, macros, constrained, exceptions, clocks (33 of 33), sdc, coverage, power, lvs (24 of 24), ir, gatesim (24 of 24), rtl, mutants |
-| flow-14 | c9b6e8e (`make signoff` from a fresh clone, locked limits beside it) | the taper step of the first ECO session | its check finds flow-13's places again; one reroute moves net4811, but `integrator3_i[0]`'s via landing at the input pin of `hold8765` comes back beside the widened taper of `clock_balance_0_net`; stopped in round 2 |
-| flow-15 | 6a57845 from the ECO stage on, over flow-14's stages up to detailed routing | ECO sessions; stopped with the session that ran it | first ECO session's taper step: 3 markers at first, net4811 and `integrator3_i[0]` routed again, 3 segments of `clock_balance_0_net` (0.04, 0.48 and 0.795 um) kept at the router's width beside the via landing, 0 markers left; no sign-off command run |
-| flow-16 | 7a469d5 (`make signoff` from a fresh clone, locked limits beside it; own checks of a0f0671 pulled in) | the scan shift ECO session, running when this was written | taper steps: first session 3 markers at first (net4811, `integrator3_i[0]`), 0 left with 3 segments of `clock_balance_0_net` kept, and after its antenna diodes 2 at first, 0 left with 6 kept; second and third sessions 0 at first; slow setup after extraction +0.006 ns (first session) and +0.151 ns (second), hold +0.082 ns slow and +0.050 ns fast in func; no GDS, no sign-off command |
+| Run | Verdict |
+|---|---|
+| The sign-off command inside flow-16 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` |
+| Own checks and the view check of flow-16 | all pass: scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, static IR, supply EM, loop latency, stricter antenna deck, pad ring DRC, views; and the flow vias at cell cuts from d520c98 |
+| release-16, `signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-16's build/flow>` | not ended when this was written |
 
-Flow-13's own checks, run beside its sign-off command from a second clone on its files, passed:
-scan shift (chains 2,404 and 3 x 2,405, 9,620 cycles), BIST (fail 0 with the kit's model, 1 with
-the faulty one), four-state (3,202 checks), pinout, utilization 61.38%, clock trunks, routing
-layers, clock-tree slew, TopMetal2 spacing, the stricter antenna deck (no gate over 200) and the
-carrier loop latency (every NCO update within 11 cycles of its decimated sample, limit 12). Static
-IR and supply EM did not run, since they read the report that the command writes at its end. In
-flow-13's gate-level runs, fade_hold on the synthesis and final netlists reads the correction 0
-before the fade and near its end (model 0), regains rx_lock 27.7 us after the return and decides
-every bit after it.
-
-`make long-fades` on the head's RTL (CI on c9b6e8e, whose RTL equals e159ffe's): long_fade_one
-regains rx_lock 23.1 us after the 30 ms fade and decides bits 442 to 2396 with 0 errors;
-long_fade_all regains rx_lock 21.4 us after the 20 ms fade and decides bits 408 to 2363 with 0
-errors; `long_fade_sim: PASS in 230 s`.
-
-The taper step and its test are described in the Ibisbill-SIMRX specification (section Trunk rule)
-and in Physical and timing checks (section Clock trunks). No ECO script or metal patch was written for
-flow-12 to flow-15, so none is left in the tree.
+A release run of over 10,000 cells leaves the kit's extra DRC rules out; flow-16's own sign-off
+command ran them.
 
 ## Release 1.3
 
-Release 1.3 is commit 6e6ba52, and it is the signed-off release. It differs from dc5903e, the commit
-of closing run flow-11, in the bench (the lock-in, takeover, search_queue and pilot cases), the scan
+Release 1.3 is commit 6e6ba52; it was the signed-off release until release 1.4. Its layout loses
+lock for good after a fade of about 20 ms and breaks TV2.a and TV2.b in its six vdd pads (section
+Ibisbill-SIMRX above). It differs from dc5903e, the commit of closing run flow-11, in the bench (the lock-in, takeover, search_queue and pilot cases), the scan
 shift testbench, documents and `runs/signoff.csv`, which holds flow-11's figures. None of these
 changes the RTL, flow or constraints, so `make signoff` of a checkout of 6e6ba52 builds flow-11's
-layout again. It is supported by flow-11 (sections Targets and results, Closing runs) and by run
+layout again. It is supported by flow-11 (record `r18_timing_loop_lock_rules.rst`) and by run
 release-11, the sign-off command's release run on flow-11's files from a fresh clone of 6e6ba52 with
 the locked limits beside it, which reran the bench, coverage, mutants and gate-level runs with the
 release commit's bench (36 minutes). Its record item compares the figures with the committed
@@ -248,18 +239,18 @@ release commit's bench (36 minutes). Its record item compares the figures with t
 | Run | Verdict |
 |---|---|
 | The sign-off command inside flow-11 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` |
-| Own checks and the view check of flow-11 | all pass, scan shift with the testbench of 484c909 (section Closing runs) |
+| Own checks and the view check of flow-11 | all pass, scan shift with the testbench of 484c909 (record `r18_timing_loop_lock_rules.rst`) |
 | release-11, `signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-11's build/flow>` | `SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` |
 
-Against release 1.2 it carries the timing loop's new acquisition and lock rules. Commits after
-6e6ba52 change only run records and documents, and in b599e48 the bench's code, which generates
+Against release 1.2 it carries the timing loop's new acquisition and lock rules. The commits from
+6e6ba52 to b599e48 changed only run records and documents, and in b599e48 the bench's code, which generates
 every case folder byte for byte as before and passes 17 of 17 items (CI on b599e48: 4 passed).
 
 ## Release 1.2
 
 Release 1.2 is commit 2b6ef7a; it was the signed-off release until release 1.3. It differs from db27341, the
 commit of closing run flow-10, only in `runs/signoff.csv`, which holds flow-10's figures. It is
-supported by flow-10 (sections Targets and results, Closing runs) and by run release-10, the
+supported by flow-10 (record `r17_closing_run_flow10.rst`) and by run release-10, the
 sign-off command's release run on flow-10's files from a second fresh clone of 2b6ef7a with the
 locked limits beside it, started when flow-10's sign-off command had ended and beside flow-10's own
 checks (43 minutes, record `r17_closing_run_flow10.rst`). Its record item compares the figures with
@@ -356,7 +347,7 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 | `make event-compare` | The loop engine's symbol events and NCO updates in the RTL against the reference model on the workload, ppm and subset cases |
 | `make timing` | Synthesis to detailed placement, then setup reports in every mode |
 | `make signoff` | The flow to the filled GDS and the views, the whole sign-off command (`signoff run -j 8 --record`, which writes `runs/signoff.csv`), the own checks (`make own-checks`) and the view check (`make check-views`); 3 hours 21 minutes to the GDS and the views, 5 hours 26 minutes in all here on 8 threads (run flow-10) |
-| `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, 23 to 43 minutes here) in the background beside them and the pad ring DRC (`make check-pad-drc`) |
+| `make own-checks` | The project's own scripts on the last sign-off run's netlist, parasitics and currents, with the stricter antenna check on the final GDS (`make check-antenna-strict`, 23 to 43 minutes here) in the background beside them and the pad ring DRC (`make check-pad-drc`), and the flow vias at cell cuts (`make check-cell-vias`) |
 | `make check-pad-drc`, `make check-pad-drc-bad` | The kit's main and extra DRC rules on the pad ring cut out of the final GDS, markers that the ring's cells give alone set aside; and the same on a copy with a TopVia2 cut too small and one too close inside a vdd pad, where it must fail on TV2.a and TV2.b |
 | `make check-cell-vias`, `make check-cell-vias-bad` | Every flow via cut of Via1 to TopVia2 against the cuts of the same layer inside the SRAMs and pad ring cells, over the whole final GDS (overlap, touch or less than the layer's least space fails; about a minute, one of the own checks); and the same on the copy of `make check-pad-drc-bad`, where it must fail on TopVia2 alone |
 | `make views`, `make check-views` | The hand-off views, and reading them back |
