@@ -463,6 +463,7 @@ record says otherwise. Records of the runs are the ``.rst`` files beside this ta
      - 0.00
      - +0.050 fast
      - as flow-16
-     - running when this was written
+     - 0 counted; SIGNOFF PASS (30 passed, lock and record included); drc without the extra rules, as
+       at any release over 10,000 cells; release 1.4
      - as flow-16
      - ``r22_closing_run_flow16.rst``

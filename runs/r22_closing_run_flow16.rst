@@ -206,8 +206,25 @@ Release run release-16
 
 Release-16 is ``signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-16's build/flow>`` from a
 fresh clone of 683e010, which adds flow-16's ``runs/signoff.csv``, with the locked limits beside it,
-started when flow-16's command had ended and beside flow-16's own checks. It had not ended when this
-was written.
+started when flow-16's command had ended and beside flow-16's own checks (73 minutes). It reran the
+bench, coverage, mutants and gate-level runs:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 1097 s
+   PASS  bench        17 of 17 items passed, 2554 s
+   PASS  drc          3 of 3 items passed, 3092 s
+   PASS  gatesim      24 of 24 items passed, 3945 s
+   PASS  mutants      2 of 2 items passed, 4406 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its drc notes ``the kit's extra rules were not run: this is a release of over 10,000 cells``;
+flow-16's own command ran them on the same GDS. Release 1.4 is commit 683e010.
+
+``.ci/run`` on a clean clone of 683e010 with an empty HOME, beside the release run: ``7 passed, 0
+failed`` in 32 minutes, long fades, event comparison, flow through global placement, taper test
+and the early sign-off run among them.
 
 Open
 ----

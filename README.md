@@ -16,8 +16,9 @@ RTL through scan, clock trees, routing, the ECO sessions, fill and a GDS with pa
 ring, then runs the whole sign-off command, which gives `SIGNOFF PASS simrx: 29 passed; not
 applicable: frozen, rebuilt, levels, faults, record`, and the own checks and the view check, which
 all pass (`own checks failed: none`, `pass views`). Release run release-16, the sign-off command's
-release run on flow-16's files from a fresh clone of 683e010 with the locked limits beside it, had
-not ended when this was written (section Release 1.4; record `r22_closing_run_flow16.rst`).
+release run on flow-16's files from a fresh clone of 683e010 with the locked limits beside it, gives
+`SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (section Release
+1.4; record `r22_closing_run_flow16.rst`).
 
 Against release 1.3 it carries three mends, each in the layout of flow-16:
 
@@ -211,14 +212,14 @@ beside its own checks. None of these changes the RTL, flow or constraints, so `m
 checkout of 683e010 builds flow-16's layout again. It is supported by flow-16 (sections Targets and
 results, Closing runs) and by run release-16, the sign-off command's release run on flow-16's files
 from a fresh clone of 683e010 with the locked limits beside it, which reran the bench, coverage,
-mutants and gate-level runs, and had not ended when this was written. Its record item compares the figures with the
+mutants and gate-level runs (73 minutes, beside flow-16's own checks and the CI run). Its record item compares the figures with the
 committed `runs/signoff.csv`.
 
 | Run | Verdict |
 |---|---|
 | The sign-off command inside flow-16 (`-j 8 --record`) | `SIGNOFF PASS simrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` |
 | Own checks and the view check of flow-16 | all pass: scan shift, BIST (kit and faulty model), four-state, pinout, utilization, clock trunks, routing layers, clock slew, TopMetal2 spacing, static IR, supply EM, loop latency, stricter antenna deck, pad ring DRC, views; and the flow vias at cell cuts from d520c98 |
-| release-16, `signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-16's build/flow>` | not ended when this was written |
+| release-16, `signoff run signoff/simrx.toml --release -j 6 -D flow=<flow-16's build/flow>` | `SIGNOFF PASS simrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (lock and record pass; drc without the kit's extra rules, which a release of over 10,000 cells leaves out) |
 
 A release run of over 10,000 cells leaves the kit's extra DRC rules out; flow-16's own sign-off
 command ran them.
@@ -340,7 +341,7 @@ NumPy, and the ihp-sg13g2 kit in `$PDK_ROOT`. `.ci/run` installs the Debian pack
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (29 minutes here in the CI of c9b6e8e, run beside a flow): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the long fades, the event comparison, the flow through global placement with the floorplan and scan check, the taper test, and `signoff run --early` on the placed database |
+| `make ci` | The test command (32 minutes here in the CI of 683e010, run beside a sign-off release run): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the long fades, the event comparison, the flow through global placement with the floorplan and scan check, the taper test, and `signoff run --early` on the placed database |
 | `make bench` | The bench under sign-off |
 | `make long-fades` | The 30 ms fade of one subcarrier and the 20 ms fade of all five on the RTL (cases long_fade_one and long_fade_all, outside the sign-off bench for their length; about 2.5 minutes) |
 | `make test-taper` | The flow's step that widens the clock trunks' pin access tapers, on a small routed block with another net's wire beside a taper: it must stop on the marker without repair rounds, leave none with them, and leave the taper at the router's width where the neighbour is laid back after every route (about 14 seconds) |
