@@ -212,8 +212,9 @@ beside its own checks. None of these changes the RTL, flow or constraints, so `m
 checkout of 683e010 builds flow-16's layout again. It is supported by flow-16 (sections Targets and
 results, Closing runs) and by run release-16, the sign-off command's release run on flow-16's files
 from a fresh clone of 683e010 with the locked limits beside it, which reran the bench, coverage,
-mutants and gate-level runs (73 minutes, beside flow-16's own checks and the CI run). Its record item compares the figures with the
-committed `runs/signoff.csv`.
+mutants and gate-level runs (73 minutes, beside flow-16's own checks and the CI run). Its record
+item compares the figures with the committed `runs/signoff.csv`. The commits after 683e010 change
+only documents, run records and the layout pictures.
 
 | Run | Verdict |
 |---|---|
