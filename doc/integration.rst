@@ -401,15 +401,15 @@ project's own constraints, in the ``constraints`` folder.
 Sign-off status
 ---------------
 
-Release 1.4 (commit 683e010) is signed off: the sign-off command passes on its closing run flow-16
-and its release run, and every own check and the view check pass, the flow vias at cell cuts among them (README, sections Closing runs and Release 1.4). It
-replaces release 1.3 (commit 6e6ba52), whose layout loses lock for good after a fade of about 20 ms
-and breaks the kit's TopVia2 rules in its six vdd pads. Release 1.4 holds the frequency correction
-of an unlocked subcarrier without signal (Ibisbill-SIMRX specification, sections Loop engine and
-Loop gains), so a faded subcarrier, or the whole receiver after a beam interruption, locks again
-when the signal returns, and its power grid lays no via inside the I/O pads. The views are written
-from the last routed database, and the figures that the sign-off runs give can change with each
-run.
+Release 1.4 (commit 683e010) is signed off: the sign-off command passes on its closing run flow-16 and
+its release run, every own check and the view check pass, and so does the check of flow vias at cell
+cuts, run beside them (README, sections Closing runs and Release 1.4). It replaces release 1.3 (commit
+6e6ba52), whose layout loses lock for good after a fade of about 20 ms and breaks the kit's TopVia2
+rules in its six vdd pads. Release 1.4 holds the frequency correction of an unlocked subcarrier
+without signal (Ibisbill-SIMRX specification, sections Loop engine and Loop gains), so a faded
+subcarrier, or the whole receiver after a beam interruption, locks again when the signal returns, and
+its power grid lays no via inside the I/O pads. The views are written from the last routed database,
+and the figures that the sign-off runs give can change with each run.
 
 Spare cells
 -----------

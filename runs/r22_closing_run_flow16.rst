@@ -22,11 +22,12 @@ command started then was stopped with the session at its placement group. ``make
 same clone at 383d6a1 then rebuilt nothing of the flow and ran the command from its start (11:10 UTC),
 the own checks and the view check.
 
-Stage times from the grid stage on (from the logs' times): grid 1 minute, placement 7, tree 15, shift hold 3, global
-route 31, detailed route with extraction 56, the ECO's three sessions 2 hours 45 minutes and its scan
-shift session 20, finish 35, views 5. The sign-off command took 3 hours 14 minutes, of which drc
-10,152 s: it ran beside a second flow run (below), the early pad ring DRC and the release run, on
-more threads than the machine has, where flow-11's drc took 4,274 s alone.
+Stage times from the grid stage on (from the logs' times): grid 1 minute, placement 7, tree 15,
+shift hold 3, global route 31, detailed route with extraction 56, the ECO's three sessions 2 hours
+45 minutes and its scan shift session 20, finish 35, views 5. The sign-off command took 3 hours 14
+minutes, of which drc 10,152 s: it ran beside a second flow run up to detailed routing (below), the
+early pad ring DRC and the layout pictures, on more threads than the machine has, where flow-11's
+drc took 4,274 s alone. The release run started after the command had ended.
 
 Same result as a clean checkout
 -------------------------------
@@ -154,8 +155,9 @@ judge the placement database.
 Pad ring DRC and flow vias at cell cuts on the final GDS
 --------------------------------------------------------
 
-``make check-pad-drc`` ran on flow-16's final GDS twice: inside its own checks (above) and, at the
-start of the sign-off command, on its own output folder. The second gave::
+``make check-pad-drc`` ran on flow-16's final GDS twice: first at the start of the sign-off command,
+on its own output folder, and then inside the own checks (above, 16.0 minutes), with the same line.
+The first gave::
 
   FIGURE pad_drc_markers 0
   FIGURE pad_drc_cell_markers 9984
@@ -241,6 +243,6 @@ Open
   Euclidean distance, and reads only via layers inside the SRAMs.
 * The second run that showed flow-16's stages equal to a clean checkout's stopped after detailed
   routing; the ECO, finish and views stages ran once.
-* The drc item took 10,152 s because the second flow run, the early pad ring DRC and the release
-  run shared the machine with it; flow-11's took 4,274 s alone.
+* The drc item took 10,152 s because the second flow run and the early pad ring DRC shared the
+  machine with it; flow-11's took 4,274 s alone.
 * Mutant survivors 6, 12, 29 and 99, 100, 105, 109 are those of release 1.3.
